@@ -383,7 +383,7 @@ Registers are 32 bits. Bits not listed read as 0 and are not stored. "Config" re
      - ``SEED_ORDER``
      - config
      - seed layers in order: bits 1:0 first, 3:2 second, 5:4 third. Layer codes: 0 EM, 1 hadronic, 2 chamber, 3 none (ends the list)
-     - 0x3D (EM, then hadronic)
+     - 0x34 (EM, then hadronic)
    * - 0x5
      - ``NETWORK``
      - config

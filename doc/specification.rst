@@ -1,7 +1,7 @@
 l2t_slice specification
 =======================
 
-The slice receives every level-1 accepted event on a 64-bit stream from the west, finds clusters in the EM and hadronic calorimeter layers and in the chamber layer, matches them into objects, keeps the eight leading objects in a configured order, runs a 64-64-1 perceptron on them and sends a 9-beat trigger record to the east. It is one flat IHP SG13G2 macro clocked at 133 MHz, with seven SRAMs. Four slices are stacked north to south on the chip, each trained for one physics channel and fed the same stream. Ports, layouts, registers and the ring are in the interface document. Clustering, matching and ordering follow the level-2 preprocessing of the H1 paper "Level 2 DDB2 intelligent preprocessing" (section II, Clustering, Matching and Ordering), and the network follows the H1 neural network trigger.
+The slice receives every level-1 accepted event on a 64-bit stream from the west, finds clusters in the EM and hadronic calorimeter layers and in the chamber layer, matches them into objects, keeps the eight leading objects in a configured order, runs a 64-64-1 perceptron on them and sends a 9-beat trigger record to the east. It is one flat IHP SG13G2 macro clocked at 133 MHz, with seven SRAMs. Four slices are stacked north to south on the chip, each trained for one physics channel and fed the same stream. Ports, layouts, registers and the ring are in the interface document. Clustering, matching and ordering follow the level-2 preprocessing of the paper "H1 Level 2 DDB2 intelligent preprocessing" (section III, Preprocessing algorithms for DDB2, parts A to C), and the network follows the H1 neural network trigger.
 
 N is the number of MAC lanes, fixed at 8 (parameter ``MAC_LANES``; 4, 8 and 16 are supported).
 
@@ -53,7 +53,7 @@ For each cluster, over the 3 x 3 square round its centre:
 Ranks
 ~~~~~
 
-Clusters are ranked in the order in which the two search pipes find them. The calorimeter pipe finds the clusters of EM half row (p, h) in step s = 2p' + h + 8 and those of hadronic half row (p, h) in step s = 2p' + h + 76, where h = t div 8 is the theta half and p' is p + 32 for rows 0 and 1 and p otherwise. The chamber pipe finds the clusters of half row (p, h) in step s = 2p + h. Clusters are ranked by step; within a step the calorimeter pipe's come first, then the chamber pipe's, each in increasing theta. Ranks start at 0.
+Clusters are ranked in the order in which the two search pipes find them. The calorimeter pipe finds the clusters of EM half row (p, h) in step s = 2p' + h + 8 and those of hadronic half row (p, h) in step s = 2p' + h + 76, where h = t div 8 is the theta half and p' is p + 32 for rows 0, 1 and 2 and p otherwise. Rows 0 to 2 wait for the end of their layer because the merge of row 2 depends on the local maxima of row 0, which depend on row 31. The chamber pipe finds the clusters of half row (p, h) in step s = 2p + h. Clusters are ranked by step; within a step the calorimeter pipe's come first, then the chamber pipe's, each in increasing theta. Ranks start at 0.
 
 The clusters of rank 0 to 31 are kept in the register file; each one of rank 32 or more adds one to the event's overflow count, which saturates at 255.
 
@@ -164,8 +164,8 @@ The timeline is counted in ``core_clk`` cycles from cycle 0, in which the event'
      - beat 136 in the west input registers
    * - 2
      - receiver passes beat 136 (search step 127) and, if the event is accepted, pulses the end to the event timer
-   * - 3 to 18
-     - tail steps 128 to 143 of the calorimeter pipe, one per cycle
+   * - 3 to 20
+     - tail steps 128 to 145 of the calorimeter pipe, one per cycle
    * - by 39
      - every kept cluster is in the register file and the parameter SRAM (``T_MATCH`` - 1)
    * - 40
@@ -240,3 +240,405 @@ Register-file entry
      - used
    * - 31
      - valid
+
+Clocking
+--------
+
+The slice has two clock domains. ``core_clk`` clocks the event path, the SRAMs, ``config_regs`` and the core side of ``ring_bridge``. ``ring_clk`` clocks ``ring_node`` and is asynchronous to ``core_clk``. Both clocks enter on the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - clock
+     - period
+     - frequency
+     - domain
+   * - ``core_clk``
+     - 7.5 ns
+     - 133 MHz
+     - receiver, search pipes, register file, matching, sorting, network, record, SRAMs, configuration and status registers, core side of the bridge
+   * - ``ring_clk``
+     - 50 ns
+     - 20 MHz
+     - frame window, hop count, command and read-back registers, ring side of the bridge
+
+Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and the fast corner (1.32 V, -40 C), with 5% on-chip variation and extracted parasitics. Every clock has a setup uncertainty of 225 ps and a hold uncertainty of 50 ps in every mode. The budgets at the ports are given in the integration document (section Timing at the ports).
+
+Crossings
+~~~~~~~~~
+
+A command taken by the ring crosses into the core by a four-phase request and acknowledge handshake. ``ring_node`` loads the command, address and write data into its command register at least one ``ring_clk`` edge before it raises the request, and holds them until the request falls. The request passes a ``sync_2ff`` on ``core_clk``. The core executes the command once on the rising edge of the synchronized request, loads the read data and the outcome into its reply register, and then raises the acknowledge. The acknowledge passes a ``sync_2ff`` on ``ring_clk``. The ring records the outcome, samples the reply register and lowers the request, and the core lowers the acknowledge when it sees the request low. The ring raises no new request until it sees the acknowledge low.
+
+The command and reply registers are data qualified by the handshake. They are loaded only while their own handshake line is low, hold while it is high, and have no reset. A reset of one side therefore never changes data that the other side is about to sample. The core never executes a half-written command, and a read that the ring records as done carries the data that was read.
+
+The core's reset state is the third crossing. The output of the core reset synchronizer passes a ``sync_2ff`` on ``ring_clk``, and while it is asserted the ring refuses commands for the core, ends a pending command as failed and lowers its request.
+
+In ring mode every path between the two domains is bounded with ``set_max_delay -ignore_clock_latency`` to one ``core_clk`` period (7.5 ns), and its hold check is removed with ``set_false_path -hold``. The bound is safe because qualified data is stable at least one ``ring_clk`` period before the request rises and at least one ``core_clk`` period before the acknowledge rises, and each handshake line takes two edges of the receiving clock to cross. It also keeps the crossing wires short, so that the register placement cannot spread them over the core.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+Three ``reset_sync`` instances assert asynchronously and release after two edges of their clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 14 36
+
+   * - instance
+     - input
+     - clock
+     - resets
+   * - ``u_core_reset_sync``
+     - ``core_rst_n``
+     - ``core_clk``
+     - all event state and the status counters, the core side of the bridge
+   * - ``u_config_reset_sync``
+     - ``core_rst_n`` or ``ring_rst_n`` (low only while both are low)
+     - ``core_clk``
+     - ``CONTROL`` and the config registers
+   * - ``u_ring_reset_sync``
+     - ``ring_rst_n``
+     - ``ring_clk``
+     - frame window, request, command state
+
+The configuration reset is therefore asserted only when both resets are asserted together, as at power-on. Recovery and removal are timed in each domain from the synchronizer output. ``test_mode`` bypasses all three synchronizers, so the reset ports drive the flip-flop resets directly during test.
+
+Scan and modes
+~~~~~~~~~~~~~~
+
+Every flip-flop is a scan flip-flop. The flow stitches nine chains, chains 0 to 7 on ``core_clk`` and chain 8 on ``ring_clk``, so no chain crosses a domain. Shift runs at 25 MHz (40 ns) on both clock ports. While ``test_mode`` is high the SRAM wrappers hold ``A_MEN`` low, so shift and capture leave the SRAM contents unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - mode
+     - clocks
+     - held constant
+     - checked
+   * - ``func``
+     - ``core_clk`` at 7.5 ns, ``ring_clk`` stopped and not defined
+     - ``test_mode``, ``scan_en``, ``scan_in`` and ``ring_clk`` at 0
+     - core paths and the event and record ports
+   * - ``ring``
+     - ``core_clk`` at 7.5 ns, ``ring_clk`` at 50 ns, asynchronous
+     - ``test_mode``, ``scan_en`` and ``scan_in`` at 0
+     - as ``func``, plus the ring domain, the ring ports and the bounded crossings
+   * - ``shift``
+     - ``core_clk`` and ``ring_clk`` at 40 ns under their own names
+     - ``test_mode`` at 1
+     - every port and every scan and capture path, ``scan_en`` free
+
+In shift mode the two clocks stay asynchronous to each other, because the tester gives their edges no fixed phase, and the paths between them are bounded to one shift period (40 ns).
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are the ``clock_gate`` wrapper (sg13g2_slgcp_1) and nothing else. Each register-file entry, the line buffers of the search pipes, the sorter, the network input buffer, the accumulators and the ring window have their own gate, enabled by the group's load condition. The test enable of every gate is ``scan_en``, so every gated flip-flop shifts while ``scan_en`` is high, and capture follows the functional enables.
+
+Resets, stop and errors
+-----------------------
+
+The reset ports, their synchronizers and the edge at which each port accepts its first transfer are defined in the interface document (section Resets). This section follows each case through the design.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset clears the event path at once, in whatever state it is. An event in reception is forgotten, and events in matching or in the network lose their records. A record in progress is cut off as ``rec_valid`` falls with the reset, and the merger discards the partial record because it has no ``rec_end``. The status counters clear. ``CONTROL``, the config registers and the SRAM contents are kept, because the configuration reset is not asserted.
+
+If the reset arrives in mid-event, the sender may go on with the remaining beats of that event. They arrive without a start marker and are ignored, and they set ``ERROR_FLAGS.framing`` in the freshly cleared status. A sender that resets the slice with the stream should expect this flag.
+
+The ring sees the core reset through its synchronizer. From then on it refuses core commands with reply 0xA, ends a pending command as failed (state 4) and lowers its request. This takes up to three ``ring_clk`` periods, which is why the core reset must last at least that long while ``ring_clk`` runs. A shorter pulse could leave the request high when the core leaves reset, and the core would then execute a command that the ring has reported as failed. The only SRAM access that can be in progress is a ring command executed while the slice is stopped. A failed write may have changed the word, so the master writes it again.
+
+The first beat accepted after the reset is the one sampled at edge 2. If it carries a start marker and ``stop`` is clear, the event is accepted, and no spacing rule applies to it because no end marker has been accepted since the reset.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset clears the frame window, the request and the command state, and ``ring_out`` is driven low while it lasts. The core keeps processing events and sending records. A command that the core has already seen completes there, and its outcome is not reported. A command whose request falls before the core sees it is not executed.
+
+A ring reset in mid-frame loses the frame in the window. The part of it already shifted out on ``ring_out`` reaches the next slice as the head of a frame whose remaining bits are 0. Such a head can hold a complete hop and command field with address 0 and data 0, which the next slice would execute as a write of ``CONTROL`` that clears ``stop``. The ring resets of all slices of a chain must therefore be asserted together, and the master must send no frame while they are asserted (integration document, section Clocks and resets).
+
+The first frame bit accepted after the reset is the one sampled at edge 2. A command taken then raises its request only after the acknowledge of any earlier command has fallen.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+When both resets are asserted together the configuration reset is asserted as well, and ``CONTROL`` and the config registers take their reset values. ``stop`` is then set, so every start marker after the reset is refused until the master clears it. The SRAM contents are not cleared, and after power-up they hold no valid data. The configuration reset starts at any overlap of the two resets, however short, so a reset of one domain alone must not overlap the other at all. An overlap shorter than a ``core_clk`` period may clear the config registers only in part.
+
+Stop
+~~~~
+
+``stop`` is sampled by the receiver in the cycle in which it passes a start beat. An event whose start beat was passed with ``stop`` clear completes and gets its record, and so do the events already in matching or in the network. A start marker passed with ``stop`` set drops its event, which is ignored up to and including its end marker even if ``stop`` is cleared meanwhile. ``STATUS.halted`` rises when the last record's last beat has left. Config and SRAM accesses are executed only from then on, so the master reads ``STATUS`` until ``halted`` is set before it loads anything.
+
+Clearing ``stop`` lets the next start marker in. The spacing rules still count from the last accepted end marker, so a long stop never makes an early event legal.
+
+Malformed events
+~~~~~~~~~~~~~~~~
+
+The receiver drops every event that breaks a framing or spacing rule (interface document, section Framing and dropped events). The event timer is started only by an accepted end marker, so a dropped event is never matched, reaches no network and sends no record, and the latency of every other record is unchanged.
+
+A start marker refused for ``stop`` or for the gap rule never reaches the search pipes. An event dropped later, at its end marker or at a framing fault, has already passed beats into the pipes. The receiver then flushes the cluster engine. The pipes, the queues and the collector return to idle in the cycle after the drop, and nothing more of the event is written to the register file or the parameter SRAM. Entries that it has written stay until the next accepted start marker clears the valid bits, and nothing reads them meanwhile. Such an event started at least G cycles after the last accepted end marker, so its own clear came after the previous event's last read (section Start spacing). A start marker on the port in the cycle after a dropped event's last beat is handled as usual.
+
+Clusters beyond the first 32 are not an error. They are counted in the overflow count, and the event is processed and timed like any other.
+
+Sizes and margins
+-----------------
+
+The sizes below follow from the function and the schedule. Where a figure depends on the number of lanes it is given for N = 4, 8 and 16.
+
+Candidate queues
+~~~~~~~~~~~~~~~~
+
+Each search pipe has a queue of six entries, written into the register file at one entry a cycle. The depth follows from the density of kept centres. Two kept centres of a layer are at least three positions apart in phi or in theta (section Merge). A half row of eight theta positions therefore holds at most three centres. In any three consecutive phi rows of one layer, two centres are at most two rows apart in phi, so they must be three apart in theta, and the 16 columns hold at most six (theta 0, 3, 6, 9, 12 and 15).
+
+The pipes evaluate their rows in order of phi with the wrap, one half row a step. The chamber pipe takes rows 0 to 31. The calorimeter pipe takes EM rows 3 to 31, 0, 1 and 2 in steps 14 to 77 and hadronic rows 3 to 31, 0, 1 and 2 in steps 82 to 145 (section Ranks). Steps 78 to 81 find nothing, so the two layers are separated by two empty rows. Any three consecutive rows of a pipe's sequence, the empty ones included, then hold at most six clusters, and no window of three rows holds rows of both layers.
+
+The worst backlog comes from a row of six clusters, since the next two rows must then be empty. The table assumes that a cluster is written no earlier than the cycle after the step that found it, which is the case for a registered queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - step
+     - half row
+     - clusters found
+     - entries written
+     - queued after the step
+   * - k
+     - (r, 0)
+     - 3
+     - 0
+     - 3
+   * - k + 1
+     - (r, 1)
+     - 3
+     - 1
+     - 5
+   * - k + 2
+     - (r + 1, 0)
+     - 0
+     - 1
+     - 4
+   * - k + 3
+     - (r + 1, 1)
+     - 0
+     - 1
+     - 3
+   * - k + 4
+     - (r + 2, 0)
+     - 0
+     - 1
+     - 2
+   * - k + 5
+     - (r + 2, 1)
+     - 0
+     - 1
+     - 1
+   * - k + 6
+     - (r + 3, 0)
+     - 3
+     - 1
+     - 3
+   * - k + 7
+     - (r + 3, 1)
+     - 3
+     - 1
+     - 5
+
+The pattern repeats every three rows and peaks at five. A search over every sequence allowed by the two bounds (at most three a step, at most six in three consecutive rows) gives the same peak of five, so a queue of six never overflows and keeps one entry spare. Idle cycles between beats only help, because the queue writes in every cycle while the pipes advance only on beats. After the last calorimeter step at cycle 20 at most five entries remain, and they are written by cycle 25, fourteen cycles before ``T_MATCH`` - 1. The testbench must drive this pattern (a tower of 40 at theta 0, 3, 6, 9, 12 and 15 in every third row) in both pipes at once.
+
+Start spacing
+~~~~~~~~~~~~~
+
+The register file and the header register hold an event until its network input buffer is loaded at cycle 120 (``T_LOAD``). The next event's start marker clears the valid bits and loads the header register. A start beat on the port in cycle S is in the input registers in cycle S + 1 and is passed by the receiver in cycle S + 2, at whose end the clear and the load take effect. The reads at cycle 120 are therefore safe when S + 2 is at least 120, that is for S of 118 or more. G = 128 leaves ten cycles in hand. The next event's first register-file write comes later still, because its first cluster needs beat 9.
+
+An event may span up to P - G cycles from its start marker to its end marker, which is 448 cycles at N = 8 against the 136 cycles of an event without idle cycles.
+
+Interval and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The hidden layer is 64 x 64 = 4096 multiply-accumulates on N lanes, so it takes 4096/N cycles. The schedule adds the load at cycle 120, the last output multiply-accumulate over N cycles and twelve cycles of pipeline and record registers:
+
+    D = 120 + 4096/N + N + 12 = 4096/N + N + 132
+
+The network phase runs from the load at cycle 120 to the record's last beat at cycle D + 8 = 4096/N + N + 140, which is 4096/N + N + 20 cycles. The next event is loaded at cycle P + 120 at the earliest, so the phase must fit within P = 4096/N + 64. It does for N below 44, with 44 - N cycles to spare, and the input buffer and the copied header are free again before the next load. The front end is not the limit, because the pipes and queues are done by cycle 25 and matching by cycle 119, before the next event can start at cycle G.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14
+
+   * - figure (cycles)
+     - N = 4
+     - N = 8
+     - N = 16
+   * - interval P = 4096/N + 64
+     - 1088
+     - 576
+     - 320
+   * - network phase 4096/N + N + 20
+     - 1048
+     - 540
+     - 292
+   * - spare in P, 44 - N
+     - 40
+     - 36
+     - 28
+   * - latency D = 4096/N + N + 132
+     - 1160
+     - 652
+     - 404
+   * - limit 4096/N + 160
+     - 1184
+     - 672
+     - 416
+   * - spare in the limit, 28 - N
+     - 24
+     - 20
+     - 12
+   * - longest event span P - G
+     - 960
+     - 448
+     - 192
+
+Accumulator width
+~~~~~~~~~~~~~~~~~
+
+Every input lies in -16 to 255 and every weight in -128 to 127, so a product is at most 255 x 128 = 32,640 in magnitude. With 64 products and a 16-bit bias the sum is at most 64 x 255 x 128 + 32,768 = 2,121,728 in magnitude, which is below 2^23 = 8,388,608 and fits a 24-bit signed accumulator with a factor of four to spare. The output node has the same bound, since its activations are at most 255 and its weights and bias have the same widths, and it uses the same 24 bits before saturating to 16.
+
+Number of lanes
+~~~~~~~~~~~~~~~
+
+The lanes read their weights from N/4 SRAMs in each cycle, and the 64 hidden nodes are split into groups of N, so N is a multiple of 4 that divides 64 and is at most 16, that is 4, 8 or 16. Each lane is about 550 cells, and the estimate by unit is about 37,000 cells at N = 8, above the expected 32,000. N = 8 is the planned value. The first synthesis at full size counts the cells by unit and decides between 4, 8 and 16, whichever brings the slice nearest 32,000 cells, and that count is recorded in the run records. Every figure in this document is given as a function of N so that the choice changes no rule.
+
+Core size
+~~~~~~~~~
+
+5,900 scan flip-flops at 63.5 um2 and 31,100 other cells at about 11 um2 give 0.72 mm2 after synthesis. The clock tree and timing repair are allowed 0.12 mm2 more, for an estimate of 0.84 mm2 of standard cells. The SRAM areas come from the macro sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - size
+     - area (mm2)
+   * - standard cells, after clock tree and repair
+     - estimate
+     - 0.840
+   * - two 64 x 64 SRAMs
+     - 2 x 784.48 x 64.36 um
+     - 0.101
+   * - five 256 x 32 SRAMs
+     - 5 x 416.64 x 118.78 um
+     - 0.247
+   * - cells and SRAMs
+     -
+     - 1.188
+   * - core at 50% utilization
+     -
+     - 2.377
+   * - register file and comparators, at most 25% of the core
+     -
+     - 0.594
+
+Utilization counts standard cells and macros over the core area, without fill. A 2:1 core of 2.377 mm2 is 2180 um wide and 1090 um high. The outline is fixed at RTL freeze from the first routed design, and its figure is recorded in the run records.
+
+The north strip holds 2 x 784.48 + 416.64 = 1985.6 um of macros. It also needs a gap at the west end for the ring and scan pins, a gap between the parameter SRAMs for the clock pins and the halos round the macros. With the gaps and halos of the floorplan settings the strip is about 2,136 um long, so a core of 2180 um has about 44 um to spare. The south strip holds 4 x 416.64 = 1666.6 um and leaves about 513 um free at its west end.
+
+Floorplan
+---------
+
+The data flow runs west to east through a central band that holds no macro. The SRAMs stand in two strips along the north and south core edges with their pins facing the band. Every signal pin of these SRAMs is on one long edge, so the north strip is placed in R0 and the south strip in MX. The SRAMs block Metal1 to Metal4, and Metal5 carries the power straps over them, so no signal crosses a strip and every block pin on the north and south edges sits in a gap of its strip.
+
+The sketch is not to scale. North is up.
+
+::
+
+  ring_out, scan_out,                 clocks and resets
+  scan_en, test_mode
+            |                                 |
+         +------+--------------------------+------+--------------------------+-------------+
+         |      | u_param_sram0            |      | u_param_sram1            | u_bias_sram |
+         |      +--------------------------+      +--------------------------+-------------+
+         |                                                                                 |
+   ev_*  |  input       cluster       register file and         sorter, input buffer,     |  rec_*
+  -----> |  registers   engine        comparators, match unit,  output node, record       | ----->
+         |                            object builder                                       |
+         |                       +---------------------------------------------------------+
+         |                       | MAC lanes                                               |
+         |                       +--------------+--------------+--------------+------------+
+         |                       | u_weight_    | u_weight_    | u_weight_    | u_weight_  |
+         |                       | sram0        | sram1        | sram2        | sram3      |
+         +------+----------------+--------------+--------------+--------------+------------+
+                |
+         ring_in, scan_in
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - unit or group
+     - place
+   * - ``ev_receiver`` input registers
+     - west edge, each ``ev_*`` bit within about 50 um of its pin
+   * - ``cluster_engine``
+     - west third of the band, next to the input registers
+   * - ``cluster_regfile`` and its comparators, ``match_unit``
+     - middle of the band under the parameter SRAMs, the register file and comparators in one placement region whose bounding box is at most 25% of the core area
+   * - ``object_builder``, ``object_sorter``
+     - between the match unit and the network
+   * - network input buffer and output node
+     - east part of the band
+   * - ``mac_lane`` instances
+     - south-east, between the weight SRAMs and the band
+   * - ``record_tx``
+     - east edge, each ``rec_*`` bit within about 50 um of its pin
+   * - SRAM output registers
+     - at the pins of their SRAM, since clock to output is 5.1 to 5.3 ns at the slow corner
+   * - ``ring_node``, ``ring_bridge``
+     - west end, near the ring pins
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - edge
+     - pins
+   * - west
+     - ``ev_data``, ``ev_valid``, ``ev_start``, ``ev_end``
+   * - east
+     - ``rec_data``, ``rec_valid``, ``rec_start``, ``rec_end``, between the bias SRAM and the weight SRAMs
+   * - north
+     - ``ring_out``, ``scan_out``, ``scan_en`` and ``test_mode`` in the gap at the west end of the strip, ``core_clk``, ``core_rst_n``, ``ring_clk`` and ``ring_rst_n`` in the gap between the parameter SRAMs
+   * - south
+     - ``ring_in`` and ``scan_in`` at the west end, at the x of ``ring_out`` and ``scan_out``
+
+Every port has a buffer or flip-flop next to its pin.
+
+If the core at 50% utilization comes out narrower than about 2,050 um, or the north strip does not fit with its gaps and halos, the bias SRAM moves into the band beside the output node, with its pins facing the lanes, and the core does not grow. The bias SRAM is read for only 49 words an event, and its output registers stay at its pins wherever it is placed.
+
+Power
+-----
+
+The grid has three layers, fed from the block's supply pins on TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - layer
+     - direction
+     - use
+   * - Metal1
+     - horizontal
+     - follow-pins along every standard-cell row
+   * - Metal5
+     - horizontal
+     - straps across every SRAM that meet its vertical Metal4 supply pins (``VDD!``, ``VSS!`` and ``VDDARRAY!``, the last joined to VDD)
+   * - TopMetal1
+     - vertical
+     - straps that are the block's supply pins, joined to the Metal5 straps over the SRAMs and by via stacks to the Metal1 rails
+
+Outside the SRAMs the Metal1 rails are joined straight up to the TopMetal1 straps, so Metal5 carries no straps over the standard cells and stays free for signals, which use Metal1 to Metal5. TopMetal2 is never used by the slice. The chip joins the TopMetal1 pins from its own TopMetal2 grid. The static drop is at most 3% on each rail, measured from the TopMetal1 pins with the activity of the sustained workload.

@@ -1,0 +1,129 @@
+Integration
+===========
+
+The slice is delivered as the hard macro ``l2t_slice``, which the chip places four times, stacked north to south. Each slice takes the event stream from the hit receiver that abuts its west edge and sends its trigger record east across the die to the decision merger. The slices share one register ring and nine scan chains, which run from the south edge of each slice to its north edge and on into the slice above. Ports, layouts and registers are defined in the interface document, and the floorplan in the specification (section Floorplan).
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - content
+   * - GDS
+     - full layout of the routed slice, the SRAM macros merged in
+   * - abstract LEF
+     - outline, pins, routing obstructions on Metal1 to Metal5, and the supply pins on TopMetal1
+   * - Liberty
+     - timing models of the ports at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), from the routed design with extracted parasitics
+   * - netlist
+     - Verilog netlist of the routed slice, scan chains included
+   * - SPEF
+     - parasitics of the routed slice
+   * - SDC
+     - one constraint file for each mode (``func``, ``ring`` and ``shift``)
+   * - pin order file
+     - every pin with its edge and its order along the edge
+
+The Makefile builds every view from a clean checkout. The outline, the pin coordinates and the chain lengths come from the routed design, and their figures are recorded in the run records.
+
+Placement and abutment
+----------------------
+
+The hit receiver abuts the west edge, so the ``ev_*`` wires are short and the receiver's output registers drive the slice's input registers directly. The merger sits across the die to the east, and the chip buffers the ``rec_*`` route within the budget below. The four slices are placed with the same x origin, one above the other. The ring and scan pins are at the same x on the north and south edges, so ``ring_out`` and ``scan_out`` of one slice lie straight below ``ring_in`` and ``scan_in`` of the slice above and join by short vertical wires. The clock and reset pins are on the north edge, in the gap between the two parameter SRAMs, and the test pins at its west end, so the chip must leave a routing channel above each slice to reach them.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - pins, in order
+   * - west
+     - ``ev_data[0]`` to ``ev_data[63]`` from south to north, then ``ev_valid``, ``ev_start`` and ``ev_end``
+   * - east
+     - ``rec_data[0]`` to ``rec_data[63]`` from south to north, then ``rec_valid``, ``rec_start`` and ``rec_end``, between the bias SRAM and the weight SRAMs
+   * - north, west end
+     - ``ring_out``, ``scan_out[0]`` to ``scan_out[8]``, ``scan_en`` and ``test_mode``, from west to east
+   * - north, middle
+     - ``core_clk``, ``core_rst_n``, ``ring_clk`` and ``ring_rst_n``, from west to east
+   * - south, west end
+     - ``ring_in``, then ``scan_in[0]`` to ``scan_in[8]``, each at the x of its partner on the north edge
+
+The power pins are the vertical TopMetal1 straps, which cover the whole block. The pin order file is authoritative for the order and the LEF for the coordinates and layers.
+
+Ring and scan chains
+--------------------
+
+The register ring enters the southernmost slice at ``ring_in`` and leaves the northernmost at ``ring_out``. A hop count of 0 addresses the first slice that a frame enters, so the southernmost slice is hop 0 and the northernmost hop 3. Each slice delays the stream by 60 ``ring_clk`` cycles, so a frame returns to the master about 240 cycles after it was sent.
+
+The nine scan chains are chained the same way, ``scan_out[i]`` of one slice to ``scan_in[i]`` of the slice above. Chains 0 to 7 are on ``core_clk`` and chain 8 is on ``ring_clk`` in every slice, so chain 8 of the chip stays on ``ring_clk`` through all four.
+
+The chip must deliver ``ring_clk`` to neighbouring slices with a skew smaller than the shortest delay from the ``ring_out`` flip-flop of one slice to the ``ring_in`` flip-flop of the next, and likewise for both clocks in shift. The Liberty models give the delays inside the slice.
+
+Timing at the ports
+-------------------
+
+The budgets are external delays against the clock at the slice's clock pin. Skew between the clock at the slice and at the hit receiver, the merger or the neighbouring slice is the chip's to absorb.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - ports
+     - modes
+     - budget
+   * - ``ev_*``
+     - ``func``, ``ring``
+     - input delay 3.0 ns of the 7.5 ns period
+   * - ``rec_*``
+     - ``func``, ``ring``
+     - output delay 3.75 ns, load 20 fF
+   * - ``ring_in``, ``ring_out``
+     - ``ring``
+     - input and output delay 45% of the 50 ns period (22.5 ns)
+   * - every port
+     - ``shift``
+     - input and output delay 40% of the 40 ns period (16 ns)
+   * - every input
+     - all
+     - driven by sg13g2_buf_4
+   * - every output other than ``rec_*``
+     - all
+     - load 10 fF
+
+The minimum external delay is 0 on every port. ``scan_en`` is timed only in shift, and ``test_mode`` is static.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (133 MHz) and ``ring_clk`` (20 MHz) are asynchronous, and ``ring_clk`` may be stopped in functional use. Both reset inputs assert asynchronously and are released through synchronizers inside the slice, so the chip needs no reset timing of its own beyond the rules below.
+
+- The core reset must be held for at least three ``ring_clk`` periods while ``ring_clk`` runs (interface document, section Resets).
+- The ring resets of all four slices must be asserted together, and the master must send no frame while they are asserted, because a slice whose ring is reset in mid-frame passes the cut head of the frame to the slice above.
+- A reset of one domain alone must not overlap the other reset, because any overlap of the two clears the configuration.
+- ``scan_en`` and ``test_mode`` are held low in functional use.
+
+Power-on
+~~~~~~~~
+
+1. Bring up the supplies, start both clocks and hold ``scan_en`` and ``test_mode`` low.
+2. Assert ``core_rst_n`` and ``ring_rst_n`` together for at least three ``ring_clk`` periods, then release them. ``stop`` is now set and every configuration register holds its reset value.
+3. Through the ring, write ``THRESHOLD``, ``WINDOW``, ``SEED_ORDER`` and ``NETWORK``, the four weight SRAMs and words 0 to 48 of the bias SRAM. Follow each command with status frames until its state is done, and send a rejected or failed command again. Reading ``ID`` confirms the number of lanes.
+4. Write ``CONTROL`` with ``stop`` clear. Events are accepted from the next start marker on.
+
+A command with its status frame takes 120 ``ring_clk`` cycles (6 us), so the 1,079 commands of steps 3 and 4 take about 6.5 ms for one slice. The parameter SRAMs need no loading. After a core reset alone or a ring reset alone nothing has to be loaded again, because the configuration and the SRAM contents are kept.
+
+Power
+-----
+
+The chip joins the TopMetal1 supply pins from its own TopMetal2 grid, which may run over the whole slice. The slice uses no TopMetal2. The static drop inside the slice is at most 3% on each rail, measured from its TopMetal1 pins. The drop of the chip's grid down to those pins adds to it, so the chip's share of the supply budget must be counted outside the slice's 3%.
+
+Latency and event spacing
+-------------------------
+
+The upstream accept logic schedules by the fixed latency D and the two spacing rules P and G of the interface document (sections Latency and Sender's obligations). At N = 8, the record's first beat is on ``rec_data`` 652 ``core_clk`` cycles after the cycle in which the event's last beat was on ``ev_data``, end markers are at least 576 cycles apart and a start marker comes at least 128 cycles after the previous end marker. These figures change with N, which the first synthesis may set to 4 or 16, so the accept logic should take N from the ``ID`` register or from the run records. An event that breaks a rule is dropped without a record and counted in ``DROP_COUNT``, and no record ever leaves at another latency.
