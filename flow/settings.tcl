@@ -1,0 +1,44 @@
+# floorplan
+set row_height 3.78
+set site_width 0.48
+set utilization 0.50
+set growth 1.15
+set die_margin_x 4.80
+set die_margin_y 3.78
+set macro_halo 10.0
+set west_pin_zone 60.0
+set clock_gap 60.0
+set north_strip_width 2050.0
+set east_register_zone 100.0
+set band_offset 30.0
+set pin_pitch 4.8
+set regfile_x0 0.33
+set regfile_x1 0.63
+set regfile_y0 0.45
+set regfile_y1 0.90
+
+# scan
+set scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set core_chains 8
+set sync_first_stages {*.meta* *.stage1*}
+
+# placement
+set place_density 0.60
+set port_register_reach 50.0
+set setup_margin 0.05
+
+# power grid
+set rail_width 0.44
+set strap_tm1_width 6.0
+set strap_tm1_pitch 75.0
+set sram_m5_width 1.8
+set sram_m5_pitch 10.08
+
+# routing, TopMetal1 and TopMetal2 carry no signal
+set min_route_layer Metal2
+set max_route_layer Metal5

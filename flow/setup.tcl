@@ -1,0 +1,43 @@
+source [file dirname [info script]]/settings.tcl
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set flow_dir $::env(FLOW_DIR)
+set sram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+# libraries, slow corner
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach master $sram_masters {
+  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+
+# design, from the netlist or from the previous stage
+if {[info exists ::env(FLOW_FROM)]} {
+  read_db $::env(FLOW_FROM)
+} else {
+  # the flow platform's views of the kit, which the sign-off reads too: its technology LEF carries the via
+  # rules of the TopMetal1 grid, and its SRAM views are preferred where it has them
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    if {[file exists $platform/lef/$master.lef]} {
+      read_lef $platform/lef/$master.lef
+    } else {
+      read_lef $kit/sg13g2_sram/lef/$master.lef
+    }
+  }
+  read_verilog $::env(FLOW_NETLIST)
+  link_design l2t_slice
+}
+
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+
+# cells that repair may not add
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc save_stage {name} {
+  write_db $::flow_dir/$name.odb
+}
