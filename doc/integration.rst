@@ -126,4 +126,4 @@ The chip joins the TopMetal1 supply pins from its own TopMetal2 grid, which may 
 Latency and event spacing
 -------------------------
 
-The upstream accept logic schedules by the fixed latency D and the two spacing rules P and G of the interface document (sections Latency and Sender's obligations). At N = 8, the record's first beat is on ``rec_data`` 652 ``core_clk`` cycles after the cycle in which the event's last beat was on ``ev_data``, end markers are at least 576 cycles apart and a start marker comes at least 128 cycles after the previous end marker. These figures change with N, which the first synthesis may set to 4 or 16, so the accept logic should take N from the ``ID`` register or from the run records. An event that breaks a rule is dropped without a record and counted in ``DROP_COUNT``, and no record ever leaves at another latency.
+The upstream accept logic schedules by the fixed latency D and the two spacing rules P and G of the interface document (sections Latency and Sender's obligations). With N = 4, the record's first beat is on ``rec_data`` 1,160 ``core_clk`` cycles after the cycle in which the event's last beat was on ``ev_data``, end markers are at least 1,088 cycles apart and a start marker comes at least 128 cycles after the previous end marker. These figures follow N, which the ``ID`` register gives. An event that breaks a rule is dropped without a record and counted in ``DROP_COUNT``, and no record ever leaves at another latency.

@@ -142,10 +142,10 @@ The sender must keep two spacing rules, both counted from the end marker of the 
    :widths: 10 20 70
 
    * - rule
-     - value at N = 8
+     - value at N = 4
      - statement
    * - P
-     - 576
+     - 1088
      - An end marker comes at least P = 4096/N + 64 cycles after the previous accepted end marker.
    * - G
      - 128
@@ -228,7 +228,7 @@ Object 0 is the leading object. Its components 0 and 1 are its absolute theta an
 Latency
 ~~~~~~~
 
-D is 4096/N + N + 132 cycles (652 at N = 8), against the specification's limit of 4096/N + 160. It is the same for empty, typical and overflowing events. A record is preceded by the record of every earlier accepted event and no two records overlap.
+D is 4096/N + N + 132 cycles (1160 at N = 4), against the specification's limit of 4096/N + 160. It is the same for empty, typical and overflowing events. A record is preceded by the record of every earlier accepted event and no two records overlap.
 
 Register ring
 -------------

@@ -3,7 +3,7 @@ l2t_slice specification
 
 The slice receives every level-1 accepted event on a 64-bit stream from the west, finds clusters in the EM and hadronic calorimeter layers and in the chamber layer, matches them into objects, keeps the eight leading objects in a configured order, runs a 64-64-1 perceptron on them and sends a 9-beat trigger record to the east. It is one flat IHP SG13G2 macro clocked at 133 MHz, with seven SRAMs. Four slices are stacked north to south on the chip, each trained for one physics channel and fed the same stream. Ports, layouts, registers and the ring are in the interface document. Clustering, matching and ordering follow the level-2 preprocessing of the paper "H1 Level 2 DDB2 intelligent preprocessing" (section III, Preprocessing algorithms for DDB2, parts A to C), and the network follows the H1 neural network trigger.
 
-N is the number of MAC lanes, fixed at 8 (parameter ``MAC_LANES``; 4, 8 and 16 are supported).
+N is the number of MAC lanes, fixed at 4 by the first synthesis (parameter ``MAC_LANES``; 4, 8 and 16 are supported).
 
 Function
 --------
@@ -454,7 +454,7 @@ Start spacing
 
 The register file and the header register hold an event until its network input buffer is loaded at cycle 120 (``T_LOAD``). The next event's start marker clears the valid bits and loads the header register. A start beat on the port in cycle S is in the input registers in cycle S + 1 and is passed by the receiver in cycle S + 2, at whose end the clear and the load take effect. The reads at cycle 120 are therefore safe when S + 2 is at least 120, that is for S of 118 or more. G = 128 leaves ten cycles in hand. The next event's first register-file write comes later still, because its first cluster needs beat 9.
 
-An event may span up to P - G cycles from its start marker to its end marker, which is 448 cycles at N = 8 against the 136 cycles of an event without idle cycles.
+An event may span up to P - G cycles from its start marker to its end marker, which is 960 cycles at N = 4 against the 136 cycles of an event without idle cycles.
 
 Interval and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -510,7 +510,7 @@ Every input lies in -16 to 255 and every weight in -128 to 127, so a product is 
 Number of lanes
 ~~~~~~~~~~~~~~~
 
-The lanes read their weights from N/4 SRAMs in each cycle, and the 64 hidden nodes are split into groups of N, so N is a multiple of 4 that divides 64 and is at most 16, that is 4, 8 or 16. Each lane is about 550 cells, and the estimate by unit is about 37,000 cells at N = 8, above the expected 32,000. N = 8 is the planned value. The first synthesis at full size counts the cells by unit and decides between 4, 8 and 16, whichever brings the slice nearest 32,000 cells, and that count is recorded in the run records. Every figure in this document is given as a function of N so that the choice changes no rule.
+The lanes read their weights from N/4 SRAMs in each cycle, and the 64 hidden nodes are split into groups of N, so N is a multiple of 4 that divides 64 and is at most 16, that is 4, 8 or 16. Each lane is about 550 cells, and the estimate by unit is about 37,000 cells at N = 8, above the expected 32,000. N = 8 was the planned value. The first synthesis at full size counts the cells by unit and decides between 4, 8 and 16, whichever brings the slice nearest 32,000 cells. It gave 55,785 cells at N = 8 and 53,227 at N = 4, both far above the estimate because the cluster engine came out at 2.2 times its planned size, so N is 4 (run record synthesis-lanes). The event interval is then 1,088 cycles, within the acceptable range of the requirements. Every figure in this document is given as a function of N so that the choice changes no rule.
 
 Core size
 ~~~~~~~~~

@@ -1,5 +1,5 @@
 module l2t_slice #(
-  parameter int MAC_LANES = 8
+  parameter int MAC_LANES = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
