@@ -1,0 +1,41 @@
+Run records
+===========
+
+One row for each run that decided something. Slacks are in ns at the slow corner (1.08 V, 125 C) with 5% derates and 225 ps setup uncertainty. Placed figures use ideal clocks and placement parasitics. "Area" is the standard-cell and macro area over the core. Records of single runs are in the files named in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 9 10 9 8 18
+
+   * - run (record)
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - synthesis at 8 lanes (synthesis-lanes)
+     - synthesis
+     - +0.14 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 55,785 cells, 1.228 mm2
+   * - synthesis at 4 lanes (synthesis-lanes)
+     - synthesis
+     - met (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 53,315 cells, 1.190 mm2
+   * - placement at 4 lanes (placement-lanes4)
+     - detailed placement
+     - -0.27 before repair, +0.93 after
+     - 0 after repair
+     - -0.30 (ideal clocks)
+     - not run
+     - not run
+     - 1.361 mm2, 46.5% of 2.927 mm2
