@@ -67,12 +67,14 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=events",
+   "+test=events +seed=2",
    "+test=workload",
    "+test=framing",
    "+test=core_reset",
    "+test=ring_reset",
    "+test=ring +ring_ns=50",
-   "+test=matching"
+   "+test=matching",
+   "+test=matching +seed=2"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1,0 +1,1511 @@
+`timescale 1ns / 1ps
+
+module l2t_tb;
+  import l2t_model_pkg::*;
+  import l2t_stimulus_pkg::*;
+
+  localparam int G = 128;
+
+  localparam logic [15:0] CONTROL = 16'h0;
+  localparam logic [15:0] STATUS = 16'h1;
+  localparam logic [15:0] THRESHOLD = 16'h2;
+  localparam logic [15:0] WINDOW = 16'h3;
+  localparam logic [15:0] SEED_ORDER = 16'h4;
+  localparam logic [15:0] NETWORK = 16'h5;
+  localparam logic [15:0] EVENT_COUNT = 16'h8;
+  localparam logic [15:0] DROP_COUNT = 16'h9;
+  localparam logic [15:0] ERROR_FLAGS = 16'hA;
+  localparam logic [15:0] REJECT_COUNT = 16'hB;
+  localparam logic [15:0] ID = 16'hC;
+
+  localparam logic [2:0] NOP = 3'd0;
+  localparam logic [2:0] WRITE = 3'd1;
+  localparam logic [2:0] READ = 3'd2;
+  localparam logic [2:0] QUERY = 3'd3;
+
+  localparam int FLAG_FRAMING = 1;
+  localparam int FLAG_GAP = 2;
+  localparam int FLAG_INTERVAL = 4;
+  localparam int FLAG_STOPPED = 8;
+
+  // ports
+  logic core_clk;
+  logic ring_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+  logic [63:0] ev_data;
+  logic ev_valid;
+  logic ev_start;
+  logic ev_end;
+  logic [63:0] rec_data;
+  logic rec_valid;
+  logic rec_start;
+  logic rec_end;
+  logic ring_in;
+  logic ring_out;
+  logic [8:0] scan_out;
+
+  l2t_slice dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ev_data(ev_data),
+    .ev_valid(ev_valid),
+    .ev_start(ev_start),
+    .ev_end(ev_end),
+    .rec_data(rec_data),
+    .rec_valid(rec_valid),
+    .rec_start(rec_start),
+    .rec_end(rec_end),
+    .ring_in(ring_in),
+    .ring_out(ring_out),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(9'd0),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  real core_period;
+  real ring_period;
+  int seed;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "events";
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.5;
+    if (!$value$plusargs("ring_ns=%f", ring_period)) ring_period = 10.0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+  end
+
+  // clocks
+  initial begin
+    core_clk = 0;
+    #0.001;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // the ring clock starts off the core grid so that no two edges coincide
+  initial begin
+    ring_clk = 0;
+    #1.234;
+    forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+  end
+
+  longint cycle;
+  initial cycle = 0;
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // failures
+  int errors;
+  initial errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("BENCH FAIL: %s (%.1f ns, cycle %0d)", message, $realtime, cycle);
+  endfunction
+
+  // model and setup
+  l2t_model model;
+  l2t_stimulus stim;
+  int lanes;
+  int period_p;
+  int latency_d;
+  logic [31:0] config_threshold;
+  logic [31:0] config_window;
+  logic [31:0] config_seed_order;
+  logic [31:0] config_network;
+  bit stop_state;
+
+  // record monitor
+
+  typedef struct {
+    record_beats_t record;
+    longint end_cycle;
+    int number;
+    event_beats_t beats;
+    logic [31:0] settings [4];
+  } expect_t;
+
+  expect_t expected [$];
+  bit monitor_on;
+  bit in_record;
+  int beat_index;
+  longint record_cycle;
+  longint first_latency;
+  int records_checked;
+  int records_since_clear;
+  int events_checked;
+  logic [63:0] received [9];
+  longint record_starts [$];
+
+  initial begin
+    monitor_on = 0;
+    in_record = 0;
+    beat_index = 0;
+    first_latency = -1;
+    records_checked = 0;
+    records_since_clear = 0;
+    events_checked = 0;
+  end
+
+  always @(negedge core_clk) begin
+    if (monitor_on) begin
+      if (!core_rst_n) begin
+        if (rec_valid !== 1'b0) fail("rec_valid set during core reset");
+        in_record = 0;
+      end else if (rec_valid !== 1'b1) begin
+        if (rec_valid !== 1'b0 || rec_start !== 1'b0 || rec_end !== 1'b0 || rec_data !== 64'd0)
+          fail($sformatf("record lines not zero without rec_valid: valid %b start %b end %b data %h",
+                         rec_valid, rec_start, rec_end, rec_data));
+        if (in_record) begin
+          fail($sformatf("record broken off after beat %0d", beat_index - 1));
+          in_record = 0;
+        end
+      end else begin
+        if (!in_record) begin
+          if (rec_start !== 1'b1) fail("record beat 0 without rec_start");
+          in_record = 1;
+          beat_index = 0;
+          record_cycle = cycle;
+        end else if (rec_start !== 1'b0) begin
+          fail($sformatf("rec_start on record beat %0d", beat_index));
+        end
+        received[beat_index] = rec_data;
+        if (beat_index == 8) begin
+          if (rec_end !== 1'b1) fail("record beat 8 without rec_end");
+          in_record = 0;
+          compare_record();
+        end else begin
+          if (rec_end !== 1'b0) fail($sformatf("rec_end on record beat %0d", beat_index));
+          beat_index++;
+        end
+      end
+
+      if (expected.size() > 0 && !in_record && latency_d > 0 &&
+          cycle > expected[0].end_cycle + latency_d + 64) begin
+        fail($sformatf("no record for event %0d (end marker in cycle %0d)",
+                       expected[0].number, expected[0].end_cycle));
+        void'(expected.pop_front());
+      end
+    end
+  end
+
+  function automatic void compare_record();
+    expect_t item;
+    longint latency;
+    bit mismatch;
+    if (expected.size() == 0) begin
+      fail($sformatf("record without an accepted event: beat 0 %h", received[0]));
+      return;
+    end
+    item = expected.pop_front();
+    latency = record_cycle - item.end_cycle;
+    if (first_latency < 0) begin
+      first_latency = latency;
+      $display("FIGURE latency_cycles %0d", latency);
+      if (latency != latency_d)
+        fail($sformatf("latency %0d cycles, the interface gives D = %0d", latency, latency_d));
+    end else if (latency != first_latency) begin
+      fail($sformatf("event %0d: latency %0d cycles, first record had %0d",
+                     item.number, latency, first_latency));
+    end
+    record_starts.push_back(record_cycle);
+
+    mismatch = 0;
+    for (int b = 0; b < 9; b++)
+      if (received[b] !== item.record[b]) mismatch = 1;
+    if (mismatch) begin
+      fail($sformatf("event %0d: record differs from the model", item.number));
+      if (errors <= 40) explain(item);
+    end
+    records_checked++;
+    records_since_clear++;
+  endfunction
+
+  function automatic void explain(const ref expect_t item);
+    l2t_model replay;
+    replay = new(lanes);
+    replay.weight_sram = model.weight_sram;
+    replay.bias_sram = model.bias_sram;
+    replay.threshold = item.settings[0];
+    replay.window = item.settings[1];
+    replay.seed_order = item.settings[2];
+    replay.network = item.settings[3];
+    replay.run(item.beats);
+    for (int b = 0; b < 9; b++)
+      $display("  beat %0d  got %h  model %h%s", b, received[b], item.record[b],
+               (received[b] !== item.record[b]) ? "  <<" : "");
+    replay.print_clusters();
+    replay.print_objects();
+  endfunction
+
+  // event driver and receiver prediction
+
+  typedef struct {
+    bit valid;
+    bit start;
+    bit last;
+    logic [63:0] data;
+  } port_beat_t;
+
+  typedef enum {RX_IDLE, RX_EVENT, RX_IGNORE} rx_state_t;
+
+  rx_state_t rx_state;
+  int rx_count;
+  event_beats_t rx_beats;
+  bit have_accepted;
+  longint last_accepted_end;
+  int expect_drops;
+  logic [3:0] expect_flags;
+  int events_accepted;
+  bit driver_busy;
+
+  initial begin
+    ev_valid = 0;
+    ev_start = 0;
+    ev_end = 0;
+    ev_data = 0;
+    rx_state = RX_IDLE;
+    rx_count = 0;
+    have_accepted = 0;
+    last_accepted_end = 0;
+    expect_drops = 0;
+    expect_flags = 0;
+    events_accepted = 0;
+    driver_busy = 0;
+  end
+
+  function automatic void drop_event(int flag, bit ignore_rest);
+    expect_drops++;
+    expect_flags |= 4'(flag);
+    rx_state = ignore_rest ? RX_IGNORE : RX_IDLE;
+  endfunction
+
+  function automatic void predict_beat(port_beat_t b, longint now);
+    case (rx_state)
+      RX_IDLE: begin
+        if (!b.start) begin
+          expect_flags |= 4'(FLAG_FRAMING);
+        end else if (b.last) begin
+          drop_event(FLAG_FRAMING, 0);
+        end else if (stop_state) begin
+          drop_event(FLAG_STOPPED, 1);
+        end else if (have_accepted && now - last_accepted_end < G) begin
+          drop_event(FLAG_GAP, 1);
+        end else begin
+          rx_state = RX_EVENT;
+          rx_beats[0] = b.data;
+          rx_count = 1;
+        end
+      end
+      RX_EVENT: begin
+        if (b.start) begin
+          drop_event(FLAG_FRAMING, !b.last);
+        end else begin
+          rx_beats[rx_count] = b.data;
+          rx_count++;
+          if (b.last) begin
+            if (rx_count < BEATS) drop_event(FLAG_FRAMING, 0);
+            else if (have_accepted && now - last_accepted_end < period_p) drop_event(FLAG_INTERVAL, 0);
+            else accept_event(now);
+          end else if (rx_count == BEATS) begin
+            drop_event(FLAG_FRAMING, 1);
+          end
+        end
+      end
+      default: begin
+        if (b.last) rx_state = RX_IDLE;
+      end
+    endcase
+  endfunction
+
+  function automatic void accept_event(longint now);
+    expect_t item;
+    rx_state = RX_IDLE;
+    have_accepted = 1;
+    last_accepted_end = now;
+    model.run(rx_beats);
+    item.record = model.record;
+    item.end_cycle = now;
+    item.number = events_accepted;
+    item.beats = rx_beats;
+    item.settings = '{model.threshold, model.window, model.seed_order, model.network};
+    expected.push_back(item);
+    events_accepted++;
+    events_checked++;
+  endfunction
+
+  function automatic void reset_prediction();
+    rx_state = RX_IDLE;
+    have_accepted = 0;
+    expect_drops = 0;
+    expect_flags = 0;
+    expected.delete();
+    records_since_clear = 0;
+  endfunction
+
+  function automatic void drive_idle();
+    logic [31:0] noise;
+    noise = stim.random32();
+    ev_valid = 0;
+    ev_start = noise[0];
+    ev_end = noise[1];
+    ev_data = {stim.random32(), noise};
+  endfunction
+
+  // one process drives every stream, one entry per cycle from its start cycle, and stops
+  // early when the core reset asserts
+  port_beat_t job_stream [$];
+  longint job_start;
+  longint job_first_cycle;
+  bit job_pending;
+  int jobs_issued;
+  int jobs_done;
+
+  initial begin
+    job_pending = 0;
+    jobs_issued = 0;
+    jobs_done = 0;
+    forever begin
+      @(negedge core_clk);
+      if (!job_pending) continue;
+      driver_busy = 1;
+      job_pending = 0;
+      while (cycle < job_start && core_rst_n) begin
+        drive_idle();
+        @(negedge core_clk);
+      end
+      job_first_cycle = cycle;
+      foreach (job_stream[i]) begin
+        if (!core_rst_n) break;
+        if (job_stream[i].valid) begin
+          ev_valid = 1;
+          ev_start = job_stream[i].start;
+          ev_end = job_stream[i].last;
+          ev_data = job_stream[i].data;
+          predict_beat(job_stream[i], cycle);
+        end else begin
+          drive_idle();
+        end
+        @(negedge core_clk);
+      end
+      drive_idle();
+      driver_busy = 0;
+      jobs_done++;
+    end
+  end
+
+  task automatic wait_driver();
+    while (job_pending || driver_busy || jobs_done < jobs_issued) @(negedge core_clk);
+  endtask
+
+  task automatic launch_sequence(port_beat_t stream [$], longint start_cycle);
+    wait_driver();
+    job_stream = stream;
+    job_start = start_cycle;
+    job_pending = 1;
+    jobs_issued++;
+  endtask
+
+  task automatic drive_sequence(port_beat_t stream [$], longint start_cycle);
+    launch_sequence(stream, start_cycle);
+    wait_driver();
+  endtask
+
+  function automatic void append_event(ref port_beat_t stream [$], input event_beats_t beats,
+                                       input int spread);
+    int gaps [BEATS];
+    foreach (gaps[i]) gaps[i] = 0;
+    for (int s = 0; s < spread; s++) gaps[stim.random_range(1, BEATS - 1)]++;
+    for (int i = 0; i < BEATS; i++) begin
+      for (int g = 0; g < gaps[i]; g++) stream.push_back('{0, 0, 0, 64'd0});
+      stream.push_back('{1, i == 0, i == BEATS - 1, beats[i]});
+    end
+  endfunction
+
+  // the earliest legal start, given the idle cycles spread inside the event
+  function automatic longint legal_start(int spread);
+    longint start;
+    start = cycle + 2;
+    if (have_accepted) begin
+      if (start < last_accepted_end + G) start = last_accepted_end + G;
+      if (start < last_accepted_end + period_p - (BEATS - 1) - spread)
+        start = last_accepted_end + period_p - (BEATS - 1) - spread;
+    end
+    return start;
+  endfunction
+
+  task automatic send_event(event_beats_t beats, int spread = 0, int extra = 0);
+    port_beat_t stream [$];
+    append_event(stream, beats, spread);
+    drive_sequence(stream, legal_start(spread) + extra);
+  endtask
+
+  task automatic wait_records(int limit = 2000);
+    int waited;
+    wait_driver();
+    waited = 0;
+    while ((expected.size() > 0 || in_record) && waited < limit + latency_d) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (expected.size() > 0) fail($sformatf("%0d records missing", expected.size()));
+    repeat (16) @(negedge core_clk);
+  endtask
+
+  // ring master
+
+  typedef struct {
+    logic [59:0] frame;
+    realtime start_time;
+  } sent_t;
+
+  typedef struct {
+    logic [59:0] sent;
+    logic [59:0] got;
+  } reply_t;
+
+  logic [59:0] tx_frames [$];
+  sent_t sent_frames [$];
+  reply_t replies [$];
+  logic [59:0] tx_current;
+  int tx_bits;
+  logic [59:0] rx_frame;
+  int rx_bits;
+  bit ring_monitor_on;
+  logic [31:0] readback;
+  int expect_rejects;
+  int ring_frames;
+
+  initial begin
+    ring_in = 0;
+    tx_bits = 0;
+    rx_bits = 0;
+    ring_monitor_on = 0;
+    expect_rejects = 0;
+    ring_frames = 0;
+    readback = 0;
+  end
+
+  function automatic logic [59:0] make_frame(logic [3:0] hop, logic [2:0] command,
+                                             logic [15:0] address, logic [31:0] data);
+    return {1'b1, hop, command, 4'd0, address, data};
+  endfunction
+
+  always @(negedge ring_clk) begin
+    if (tx_bits == 0 && tx_frames.size() > 0) begin
+      tx_current = tx_frames.pop_front();
+      tx_bits = 60;
+      sent_frames.push_back('{tx_current, $realtime});
+    end
+    if (tx_bits > 0) begin
+      ring_in = tx_current[tx_bits - 1];
+      tx_bits--;
+    end else begin
+      ring_in = 0;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (!ring_monitor_on || !ring_rst_n) begin
+      rx_bits = 0;
+    end else if (rx_bits == 0) begin
+      if (ring_out === 1'b1) begin
+        rx_frame = 60'd1;
+        rx_bits = 1;
+      end else if (ring_out !== 1'b0) begin
+        fail("ring_out unknown between frames");
+      end
+    end else begin
+      rx_frame = {rx_frame[58:0], ring_out};
+      rx_bits++;
+      if (rx_bits == 60) begin
+        rx_bits = 0;
+        deliver_frame(rx_frame);
+      end
+    end
+  end
+
+  function automatic void deliver_frame(logic [59:0] got);
+    sent_t item;
+    logic [3:0] hop;
+    logic [2:0] command;
+    if (sent_frames.size() == 0) begin
+      fail($sformatf("ring frame %h came back but none was sent", got));
+      return;
+    end
+    item = sent_frames.pop_front();
+    hop = item.frame[58:55];
+    command = item.frame[54:52];
+    ring_frames++;
+    if ($isunknown(got)) fail($sformatf("ring frame with unknown bits: %h", got));
+    if (hop != 0) begin
+      if (got !== {item.frame[59], hop - 4'd1, item.frame[54:0]})
+        fail($sformatf("frame for another slice changed: sent %h got %h", item.frame, got));
+    end else begin
+      if (got[58:55] !== 4'hf) fail($sformatf("executed frame left with hop %0d", got[58:55]));
+      if (got[54:52] !== command || got[47:32] !== item.frame[47:32])
+        fail($sformatf("command or address changed: sent %h got %h", item.frame, got));
+      if (command != QUERY && got[31:0] !== item.frame[31:0])
+        fail($sformatf("data changed in a non-status frame: sent %h got %h", item.frame, got));
+      if (command == NOP && got[51:48] !== 4'h8)
+        fail($sformatf("no-operation reply %h", got[51:48]));
+      if (command >= 4 && got[51:48] !== 4'hf)
+        fail($sformatf("command %0d reply %h, not 0xF", command, got[51:48]));
+    end
+    replies.push_back('{item.frame, got});
+  endfunction
+
+  task automatic pop_reply(output logic [59:0] got);
+    int waited;
+    waited = 0;
+    while (replies.size() == 0 && waited < 400) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (replies.size() == 0) begin
+      fail("ring frame did not come back");
+      got = 60'd0;
+    end else begin
+      reply_t item;
+      item = replies.pop_front();
+      got = item.got;
+    end
+  endtask
+
+  // one process runs every command, follows it with status frames until it is no longer
+  // pending, and checks the outcome
+  typedef struct {
+    logic [2:0] command;
+    logic [15:0] address;
+    logic [31:0] data;
+    int want_code;
+    int want_state;
+    bit check_value;
+    logic [31:0] want_value;
+    string name;
+  } ring_request_t;
+
+  ring_request_t ring_requests [$];
+  int ring_issued;
+  int ring_done;
+  logic [3:0] ring_code;
+  logic [3:0] ring_state;
+  logic [31:0] ring_value;
+
+  initial begin
+    ring_request_t request;
+    logic [59:0] got;
+    int polls;
+    ring_issued = 0;
+    ring_done = 0;
+    forever begin
+      @(negedge ring_clk);
+      if (ring_requests.size() == 0) continue;
+      request = ring_requests[0];
+      tx_frames.push_back(make_frame(0, request.command, request.address, request.data));
+      tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
+      pop_reply(got);
+      ring_code = got[51:48];
+      pop_reply(got);
+      ring_state = got[51:48];
+      ring_value = got[31:0];
+      polls = 0;
+      while (ring_state == 1 && polls < 32) begin
+        tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
+        pop_reply(got);
+        ring_state = got[51:48];
+        ring_value = got[31:0];
+        polls++;
+      end
+      if (ring_state == 1) fail($sformatf("%s still pending", request.name));
+      if ((request.want_code >= 0 && ring_code != 4'(request.want_code)) ||
+          (request.want_state >= 0 && ring_state != 4'(request.want_state)))
+        fail($sformatf("%s: reply %h state %0d, expected reply %0h state %0d", request.name,
+                       ring_code, ring_state, request.want_code, request.want_state));
+      else if (request.check_value && ring_value !== request.want_value)
+        fail($sformatf("%s reads %h, expected %h", request.name, ring_value, request.want_value));
+      if (ring_state == 2 && request.command == READ) readback = ring_value;
+      if (ring_code == 4'h8 && ring_state == 3) expect_rejects++;
+      void'(ring_requests.pop_front());
+      ring_done++;
+    end
+  end
+
+  function automatic ring_request_t make_request(logic [2:0] command, logic [15:0] address,
+                                            logic [31:0] data, int want_code, int want_state,
+                                            bit check_value, logic [31:0] want_value, string name);
+    ring_request_t item;
+    item.command = command;
+    item.address = address;
+    item.data = data;
+    item.want_code = want_code;
+    item.want_state = want_state;
+    item.check_value = check_value;
+    item.want_value = want_value;
+    item.name = name;
+    return item;
+  endfunction
+
+  task automatic ring_call(ring_request_t request);
+    int ticket;
+    ring_requests.push_back(request);
+    ring_issued++;
+    ticket = ring_issued;
+    while (ring_done < ticket) @(negedge ring_clk);
+  endtask
+
+  task automatic ring_expect(logic [2:0] command, logic [15:0] address, logic [31:0] data,
+                             int want_code, int want_state, output logic [31:0] value);
+    ring_call(make_request(command, address, data, want_code, want_state, 0, 32'd0,
+                $sformatf("ring command %0d at %h", command, address)));
+    value = ring_value;
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    ring_call(make_request(WRITE, address, data, 8, 2, 0, 32'd0, $sformatf("write of %h", address)));
+    if (address == CONTROL) begin
+      stop_state = data[0];
+      if (data[1]) begin
+        expect_drops = 0;
+        expect_flags = 0;
+        expect_rejects = 0;
+        records_since_clear = 0;
+      end
+    end
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] value);
+    ring_call(make_request(READ, address, 32'd0, 8, 2, 0, 32'd0, $sformatf("read of %h", address)));
+    value = ring_value;
+  endtask
+
+  task automatic reg_check(logic [15:0] address, logic [31:0] want, string name);
+    ring_call(make_request(READ, address, 32'd0, 8, 2, 1, want, name));
+  endtask
+
+  // writes sent back to back; a busy reply is retried
+  task automatic bulk_write(logic [15:0] addresses [$], logic [31:0] data [$]);
+    logic [15:0] retry_address [$];
+    logic [31:0] retry_data [$];
+    logic [59:0] got;
+    logic [31:0] value;
+    foreach (addresses[i]) tx_frames.push_back(make_frame(0, WRITE, addresses[i], data[i]));
+    foreach (addresses[i]) begin
+      pop_reply(got);
+      if (got[51:48] == 4'h9) begin
+        retry_address.push_back(addresses[i]);
+        retry_data.push_back(data[i]);
+      end else if (got[51:48] != 4'h8) begin
+        fail($sformatf("write of %h: reply %h", addresses[i], got[51:48]));
+      end
+    end
+    foreach (retry_address[i]) ring_expect(WRITE, retry_address[i], retry_data[i], 8, 2, value);
+  endtask
+
+  // setup
+
+  // both resets fall together, as at power-on
+  // the resets are first high for a few edges of each clock, so that the reset synchronizers' outputs
+  // fall when they are asserted; a simulator without random start values sees no reset edge otherwise
+  task automatic power_on();
+    core_rst_n = 1;
+    ring_rst_n = 1;
+    repeat (3) @(posedge ring_clk);
+    repeat (3) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    stop_state = 1;
+    repeat (4) @(posedge ring_clk);
+    repeat (4) @(posedge core_clk);
+    @(negedge ring_clk);
+    #0.1 ring_rst_n = 1;
+    @(negedge core_clk);
+    #0.1 core_rst_n = 1;
+    monitor_on = 1;
+    ring_monitor_on = 1;
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  task automatic identify();
+    logic [31:0] value;
+    ring_call(make_request(QUERY, 16'd0, 32'd0, 0, 0, 0, 32'd0, "command state after power-on"));
+    reg_read(ID, value);
+    lanes = int'(value[7:0]);
+    $display("FIGURE mac_lanes %0d", lanes);
+    if (lanes != 4 && lanes != 8 && lanes != 16) begin
+      fail($sformatf("ID gives %0d MAC lanes", lanes));
+      lanes = 8;
+    end
+    period_p = 4096 / lanes + 64;
+    latency_d = 4096 / lanes + lanes + 132;
+    model = new(lanes);
+  endtask
+
+  // weight profiles: 0 full range, 1 extreme weights only
+  task automatic load_srams(int profile);
+    logic [15:0] addresses [$];
+    logic [31:0] data [$];
+    for (int s = 0; s < 4; s++)
+      for (int a = 0; a < 256; a++) begin
+        logic [31:0] word;
+        word = stim.random32();
+        if (profile == 1)
+          for (int b = 0; b < 4; b++) word[8 * b +: 8] = word[8 * b] ? 8'h7f : 8'h80;
+        model.weight_sram[s][a] = word;
+        addresses.push_back(16'h1000 + 16'(s * 256 + a));
+        data.push_back(word);
+      end
+    for (int w = 0; w < 32; w++)
+      model.bias_sram[w] = {16'(stim.random_range(-12000, 12000)), 16'(stim.random_range(-12000, 12000))};
+    for (int w = 32; w < 48; w++)
+      for (int b = 0; b < 4; b++)
+        model.bias_sram[w][8 * b +: 8] = (profile == 1 && b == 0) ? (stim.random32() % 2 ? 8'h7f : 8'h80)
+                                                                  : 8'(stim.random_range(-24, 24));
+    model.bias_sram[48] = {16'(stim.random_range(-3000, 3000)), 16'(stim.random_range(-3000, 3000))};
+    for (int w = 0; w <= 48; w++) begin
+      addresses.push_back(16'h1400 + 16'(w));
+      data.push_back(model.bias_sram[w]);
+    end
+    bulk_write(addresses, data);
+  endtask
+
+  task automatic configure(logic [31:0] threshold, logic [31:0] window, logic [31:0] seed_order,
+                           logic [31:0] network);
+    reg_write(THRESHOLD, threshold);
+    reg_write(WINDOW, window);
+    reg_write(SEED_ORDER, seed_order);
+    reg_write(NETWORK, network);
+    config_threshold = threshold & 32'h000f_ffff;
+    config_window = window & 32'h0000_0fff;
+    config_seed_order = seed_order & 32'h0000_003f;
+    config_network = network & 32'h0000_007f;
+    model.threshold = config_threshold;
+    model.window = config_window;
+    model.seed_order = config_seed_order;
+    model.network = config_network;
+  endtask
+
+  function automatic logic [31:0] random_threshold();
+    return {12'd0, 4'(stim.random_range(1, 3)), 8'(stim.random_range(15, 40)), 8'(stim.random_range(15, 40))};
+  endfunction
+
+  function automatic logic [31:0] random_network(int low_shift, int high_shift);
+    return {25'd0, 3'(stim.random_range(0, 7)), 4'(stim.random_range(low_shift, high_shift))};
+  endfunction
+
+  task automatic configure_random(int low_shift, int high_shift);
+    configure(random_threshold(), {20'd0, 12'(stim.random32())}, 32'h34,
+              random_network(low_shift, high_shift));
+  endtask
+
+  task automatic start_running(int profile, int low_shift, int high_shift);
+    power_on();
+    identify();
+    load_srams(profile);
+    configure_random(low_shift, high_shift);
+    reg_write(CONTROL, 32'd0);
+  endtask
+
+  // stop, wait for the last record, and change the setup
+  task automatic reconfigure(logic [31:0] threshold, logic [31:0] window, logic [31:0] seed_order,
+                             logic [31:0] network);
+    wait_records();
+    reg_write(CONTROL, 32'd1);
+    configure(threshold, window, seed_order, network);
+    reg_write(CONTROL, 32'd0);
+  endtask
+
+  task automatic check_counters(string where);
+    logic [31:0] value;
+    reg_read(EVENT_COUNT, value);
+    if (value !== 32'(records_since_clear))
+      fail($sformatf("%s: EVENT_COUNT %0d, expected %0d", where, value, records_since_clear));
+    reg_read(DROP_COUNT, value);
+    if (value !== 32'(expect_drops))
+      fail($sformatf("%s: DROP_COUNT %0d, expected %0d", where, value, expect_drops));
+    reg_read(ERROR_FLAGS, value);
+    if (value !== 32'(expect_flags))
+      fail($sformatf("%s: ERROR_FLAGS %h, expected %h", where, value, expect_flags));
+    reg_read(REJECT_COUNT, value);
+    if (value !== 32'(expect_rejects))
+      fail($sformatf("%s: REJECT_COUNT %0d, expected %0d", where, value, expect_rejects));
+  endtask
+
+  task automatic clear_counters();
+    reg_write(CONTROL, {30'd0, 1'b1, stop_state});
+  endtask
+
+  // runs
+
+  // empty, typical, overflowing and densest events
+  task automatic run_events();
+    event_beats_t beats;
+
+    for (int n = 0; n < 2; n++) begin
+      stim.clear_event(beats, stim.next_header());
+      send_event(beats);
+    end
+    for (int n = 0; n < 6; n++) begin
+      stim.make_typical(beats, stim.random_range(2, 10));
+      send_event(beats, 0, stim.random_range(0, 300));
+    end
+    for (int n = 0; n < 2; n++) begin
+      stim.make_overflowing(beats);
+      send_event(beats);
+      stim.make_typical(beats, 3);
+      send_event(beats);
+    end
+
+    reconfigure({12'd0, 4'd1, 8'd1, 8'd1}, {20'd0, 12'(stim.random32())}, 32'h34, random_network(9, 11));
+    for (int offset = 0; offset < 3; offset++) begin
+      stim.make_dense(beats, offset, (offset + 1) % 3, 1);
+      send_event(beats);
+    end
+    stim.clear_event(beats, stim.next_header());
+    send_event(beats);
+    stim.make_dense(beats, 0, 0, 200);
+    send_event(beats);
+    stim.make_typical(beats, 2);
+    send_event(beats);
+
+    wait_records();
+    check_counters("events");
+  endtask
+
+  // records at the minimum interval with distinct headers
+  task automatic run_workload();
+    event_beats_t beats;
+    port_beat_t stream [$];
+    int count, interval, worst;
+    count = 12;
+
+    for (int n = 0; n < count; n++) begin
+      stim.make_typical(beats, stim.random_range(4, 12));
+      append_event(stream, beats, 0);
+      for (int idle = 0; idle < period_p - BEATS; idle++) stream.push_back('{0, 0, 0, 64'd0});
+    end
+    record_starts.delete();
+    drive_sequence(stream, cycle + 4);
+    wait_records();
+
+    worst = 0;
+    for (int n = 1; n < record_starts.size(); n++) begin
+      interval = int'(record_starts[n] - record_starts[n - 1]);
+      if (interval > worst) worst = interval;
+      if (interval != period_p) fail($sformatf("record interval %0d cycles, P is %0d", interval, period_p));
+    end
+    if (record_starts.size() != count) fail($sformatf("%0d records for %0d events", record_starts.size(), count));
+    $display("FIGURE event_interval_cycles %0d", worst);
+    check_counters("workload");
+  endtask
+
+  // every row of the framing table, and the spacing rules at their limits
+  task automatic run_framing();
+    event_beats_t beats;
+    port_beat_t stream [$];
+    longint start;
+
+    stim.make_typical(beats, 4);
+    send_event(beats);
+
+    // start at G - 1, then a gappy event from exactly G to exactly P
+    stim.make_typical(beats, 4);
+    stream = {};
+    append_event(stream, beats, 0);
+    drive_sequence(stream, last_accepted_end + G - 1);
+    stim.make_typical(beats, 4);
+    send_event(beats);
+    start = last_accepted_end;
+    stim.make_typical(beats, 5);
+    stream = {};
+    append_event(stream, beats, period_p - G - (BEATS - 1));
+    drive_sequence(stream, start + G);
+    if (last_accepted_end != start + period_p) fail("gappy event not placed from G to P");
+    wait_records();
+    check_counters("gap rule");
+    clear_counters();
+
+    // end marker at P - 1, then exactly at P
+    start = last_accepted_end;
+    stim.make_typical(beats, 4);
+    stream = {};
+    append_event(stream, beats, 0);
+    drive_sequence(stream, start + period_p - 1 - (BEATS - 1));
+    stim.make_typical(beats, 4);
+    stream = {};
+    append_event(stream, beats, 0);
+    drive_sequence(stream, start + period_p - (BEATS - 1) + BEATS + 4);
+    stim.make_typical(beats, 4);
+    send_event(beats);
+    start = last_accepted_end;
+    stim.make_typical(beats, 4);
+    stream = {};
+    append_event(stream, beats, 0);
+    drive_sequence(stream, start + G);
+    stim.make_typical(beats, 4);
+    stream = {};
+    append_event(stream, beats, 0);
+    drive_sequence(stream, start + period_p - (BEATS - 1));
+    wait_records();
+    check_counters("interval rule");
+    clear_counters();
+
+    // end marker before the 137th beat
+    stim.make_typical(beats, 3);
+    stream = {};
+    append_event(stream, beats, 0);
+    stream = stream[0:99];
+    stream[99].last = 1;
+    drive_sequence(stream, legal_start(0));
+    stim.make_typical(beats, 3);
+    send_event(beats);
+
+    // 137th beat without end marker, then ignored beats with a start marker
+    stim.make_typical(beats, 3);
+    stream = {};
+    append_event(stream, beats, 0);
+    stream[BEATS - 1].last = 0;
+    for (int n = 0; n < 6; n++) stream.push_back('{1, n == 2, n == 5, {stim.random32(), stim.random32()}});
+    drive_sequence(stream, legal_start(0));
+    stim.make_typical(beats, 3);
+    send_event(beats);
+    wait_records();
+    check_counters("short and long events");
+    clear_counters();
+
+    // start marker inside an event
+    stim.make_typical(beats, 3);
+    stream = {};
+    append_event(stream, beats, 0);
+    stream = stream[0:49];
+    stim.make_typical(beats, 3);
+    append_event(stream, beats, 0);
+    drive_sequence(stream, legal_start(0));
+    stim.make_typical(beats, 3);
+    send_event(beats);
+
+    // beats outside an event, and an event of one beat
+    stream = {};
+    stream.push_back('{1, 0, 0, {stim.random32(), stim.random32()}});
+    stream.push_back('{0, 0, 0, 64'd0});
+    stream.push_back('{1, 0, 1, {stim.random32(), stim.random32()}});
+    drive_sequence(stream, cycle + 2);
+    wait_records();
+    check_counters("stray beats");
+    clear_counters();
+    stream = {};
+    stream.push_back('{1, 1, 1, {stim.random32(), stim.random32()}});
+    drive_sequence(stream, cycle + 2);
+    stim.make_typical(beats, 3);
+    send_event(beats);
+    wait_records();
+    check_counters("one-beat event");
+    clear_counters();
+
+    // start marker while stopped
+    reg_write(CONTROL, 32'd1);
+    stim.make_typical(beats, 3);
+    send_event(beats);
+    wait_records();
+    check_counters("stopped");
+    reg_write(CONTROL, 32'd2);
+    stim.make_typical(beats, 3);
+    send_event(beats);
+    wait_records();
+    check_counters("restarted");
+  endtask
+
+  // core reset with a command pending or acknowledged, swept over the pending window
+  int failed_writes;
+  int failed_reads;
+  int done_reads;
+
+  // the first beat is sampled at edge 2 after the release
+  task automatic first_event_after_reset();
+    event_beats_t beats;
+    port_beat_t stream [$];
+    longint edge_cycle;
+    wait_driver();
+    @(posedge core_clk);
+    @(posedge core_clk);
+    #0.01;
+    edge_cycle = cycle;
+    stim.make_typical(beats, 5);
+    append_event(stream, beats, 0);
+    drive_sequence(stream, 0);
+    if (job_first_cycle != edge_cycle) fail("first beat after the core reset not driven at edge 2");
+    if (!have_accepted) fail("first event after the core reset not accepted");
+  endtask
+
+  task automatic core_reset_case(bit is_read, real offset);
+    event_beats_t beats;
+    port_beat_t stream [$];
+    logic [59:0] got;
+    logic [3:0] code, state;
+    logic [31:0] value, previous_readback;
+    realtime found_time, release_time;
+    int first_count;
+
+    wait_records();
+    previous_readback = readback;
+    stim.make_typical(beats, 4);
+    stream = {};
+    append_event(stream, beats, 0);
+    launch_sequence(stream, legal_start(0));
+    repeat (30) @(negedge core_clk);
+
+    // command, status, then two reads around the end of the reset
+    wait (tx_frames.size() == 0 && tx_bits == 0);
+    @(negedge ring_clk);
+    #0.1;
+    if (is_read) tx_frames.push_back(make_frame(0, READ, THRESHOLD, 32'd0));
+    else tx_frames.push_back(make_frame(0, WRITE, THRESHOLD, config_threshold ^ 32'h0000_0101));
+    tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
+    tx_frames.push_back(make_frame(0, READ, THRESHOLD, 32'd0));
+    tx_frames.push_back(make_frame(0, READ, THRESHOLD, 32'd0));
+    tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
+    @(negedge ring_clk);
+    found_time = $realtime + ring_period / 2.0 + 59.0 * ring_period;
+    release_time = found_time + 120.0 * ring_period - 0.2 * ring_period;
+
+    #(found_time + offset - $realtime);
+    core_rst_n = 0;
+    reset_prediction();
+    expect_rejects = 0;
+    #(release_time - $realtime);
+    core_rst_n = 1;
+
+    first_event_after_reset();
+
+    pop_reply(got);
+    code = got[51:48];
+    pop_reply(got);
+    state = got[51:48];
+    value = got[31:0];
+    if (code == 4'h8) begin
+      if (is_read && state == 4'd2) begin
+        done_reads++;
+        if (value !== config_threshold) fail($sformatf("read done before the reset returned %h", value));
+      end else if (state == 4'd4) begin
+        if (is_read) failed_reads++;
+        else failed_writes++;
+        if (value !== previous_readback) fail($sformatf("failed command changed the read-back register to %h", value));
+      end else if (!(state == 4'd3 && !is_read)) begin
+        fail($sformatf("command pending at the core reset ended in state %0d", state));
+      end
+    end else if (code != 4'hA) begin
+      fail($sformatf("command before the core reset: reply %h", code));
+    end
+
+    pop_reply(got);
+    if (got[51:48] != 4'h8 && got[51:48] != 4'hA)
+      fail($sformatf("command in the first ring cycle after the core reset: reply %h", got[51:48]));
+    pop_reply(got);
+    if (got[51:48] != 4'h8) fail($sformatf("read after the core reset: reply %h", got[51:48]));
+    pop_reply(got);
+    state = got[51:48];
+    value = got[31:0];
+    while (state == 4'd1) begin
+      tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
+      pop_reply(got);
+      state = got[51:48];
+      value = got[31:0];
+    end
+    if (state != 4'd2 || value !== config_threshold)
+      fail($sformatf("read after the core reset: state %0d data %h, THRESHOLD is %h",
+                     state, value, config_threshold));
+    readback = value;
+
+    wait_records();
+    reg_check(CONTROL, 32'd0, "CONTROL after core reset");
+    reg_check(WINDOW, config_window, "WINDOW after core reset");
+    check_counters($sformatf("core reset at %.1f ns", offset));
+  endtask
+
+  task automatic run_core_reset();
+    event_beats_t beats;
+    failed_writes = 0;
+    failed_reads = 0;
+    done_reads = 0;
+
+    for (int n = 0; n < 2; n++) begin
+      stim.make_typical(beats, 5);
+      send_event(beats);
+    end
+    for (int step = 0; step < 14; step++) begin
+      core_reset_case(0, (0.3 + 1.1 * step) * ring_period);
+      core_reset_case(1, (0.3 + 1.1 * step) * ring_period + 0.37 * core_period);
+    end
+    $display("core resets: %0d writes failed, %0d reads failed, %0d reads done first",
+             failed_writes, failed_reads, done_reads);
+    if (failed_writes == 0) fail("no core reset hit a pending write");
+    if (failed_reads == 0) fail("no core reset hit a pending read");
+    if (done_reads == 0) fail("no read completed before a core reset");
+
+    // a core reset in the middle of a record
+    stim.make_typical(beats, 5);
+    send_event(beats);
+    while (!in_record) @(negedge core_clk);
+    repeat (3) @(negedge core_clk);
+    #1.3;
+    core_rst_n = 0;
+    reset_prediction();
+    expect_rejects = 0;
+    repeat (4) @(negedge ring_clk);
+    #2.1;
+    core_rst_n = 1;
+    first_event_after_reset();
+    wait_records();
+    check_counters("core reset during a record");
+  endtask
+
+  // ring reset with frames in the window and events running
+  task automatic run_ring_reset();
+    event_beats_t beats;
+    port_beat_t stream [$];
+    logic [31:0] value;
+    logic [59:0] got;
+    realtime found_time;
+
+    for (int n = 0; n < 6; n++) begin
+      stim.make_typical(beats, 5);
+      append_event(stream, beats, 0);
+      for (int idle = 0; idle < period_p - BEATS + 20; idle++) stream.push_back('{0, 0, 0, 64'd0});
+    end
+    launch_sequence(stream, cycle + 4);
+    repeat (700) @(negedge core_clk);
+
+    // a read taken just before the reset, a stop write cut short by it
+    wait (tx_frames.size() == 0 && tx_bits == 0);
+    @(negedge ring_clk);
+    #0.1;
+    tx_frames.push_back(make_frame(0, READ, ID, 32'd0));
+    tx_frames.push_back(make_frame(0, WRITE, CONTROL, 32'd1));
+    @(negedge ring_clk);
+    found_time = $realtime + ring_period / 2.0 + 59.0 * ring_period;
+    #(found_time + 2.6 * ring_period - $realtime);
+    ring_rst_n = 0;
+    tx_frames.delete();
+    tx_bits = 0;
+    sent_frames.delete();
+    replies.delete();
+    repeat (3) @(negedge ring_clk);
+    if (ring_out !== 1'b0) fail("ring_out not 0 during the ring reset");
+    #0.1 ring_rst_n = 1;
+
+    // first frame bit sampled at edge 2
+    @(negedge ring_clk);
+    #0.1;
+    tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
+    pop_reply(got);
+    if (got[51:48] !== 4'd0) fail($sformatf("command state %0d after the ring reset, expected 0", got[51:48]));
+    reg_check(ID, 32'(lanes), "ID after ring reset");
+    reg_check(CONTROL, 32'd0, "CONTROL after ring reset");
+    reg_check(THRESHOLD, config_threshold, "THRESHOLD after ring reset");
+    reg_check(STATUS, 32'd1, "STATUS while running");
+    wait_records();
+    expect_rejects = 0;
+    check_counters("ring reset");
+  endtask
+
+  // every SRAM and register through the ring, rejects, stop and restart
+  task automatic run_ring();
+    event_beats_t beats;
+    port_beat_t stream [$];
+    logic [15:0] addresses [$];
+    logic [31:0] data [$];
+    logic [31:0] value;
+    logic [31:0] param_image [2][128];
+    logic [15:0] read_only [6] = '{STATUS, EVENT_COUNT, DROP_COUNT, ERROR_FLAGS, REJECT_COUNT, ID};
+    logic [59:0] got;
+    realtime found_time;
+    int words [$];
+
+    power_on();
+    identify();
+    reg_check(CONTROL, 32'd1, "CONTROL after power-on");
+    reg_check(STATUS, 32'd2, "STATUS after power-on");
+    reg_check(THRESHOLD, 32'd0, "THRESHOLD after power-on");
+    reg_check(WINDOW, 32'd0, "WINDOW after power-on");
+    reg_check(SEED_ORDER, 32'h34, "SEED_ORDER after power-on");
+    reg_check(NETWORK, 32'd0, "NETWORK after power-on");
+    check_counters("power-on");
+
+    // frame handling
+    ring_expect(NOP, 16'd0, 32'h1234_5678, 8, 2, value);
+    for (int c = 4; c < 8; c++) ring_expect(3'(c), 16'd0, 32'hdead_beef, 15, 2, value);
+    tx_frames.push_back(make_frame(4'd3, WRITE, CONTROL, 32'd0));
+    tx_frames.push_back(make_frame(4'd1, READ, ID, 32'd0));
+    pop_reply(got);
+    pop_reply(got);
+    reg_check(CONTROL, 32'd1, "CONTROL after frames for other slices");
+
+    // stored register bits
+    reg_write(THRESHOLD, 32'hffff_ffff);
+    reg_write(WINDOW, 32'hffff_ffff);
+    reg_write(SEED_ORDER, 32'hffff_ffff);
+    reg_write(NETWORK, 32'hffff_ffff);
+    reg_write(CONTROL, 32'hffff_fffd);
+    reg_check(THRESHOLD, 32'h000f_ffff, "THRESHOLD");
+    reg_check(WINDOW, 32'h0000_0fff, "WINDOW");
+    reg_check(SEED_ORDER, 32'h0000_003f, "SEED_ORDER");
+    reg_check(NETWORK, 32'h0000_007f, "NETWORK");
+    reg_check(CONTROL, 32'h0000_0001, "CONTROL");
+    reg_write(CONTROL, 32'h0000_0003);
+    reg_check(CONTROL, 32'h0000_0001, "CONTROL after clear");
+
+    // writes of read-only registers and unmapped addresses
+    foreach (read_only[i]) ring_expect(WRITE, read_only[i], 32'hffff_ffff, 8, 3, value);
+    ring_expect(WRITE, 16'h1500, 32'd5, 8, 3, value);
+    ring_expect(READ, 16'h2100, 32'd0, 8, 3, value);
+    ring_expect(READ, 16'h8000, 32'd0, 8, 3, value);
+    reg_check(ID, 32'(lanes), "ID after a write");
+    check_counters("rejects while stopped");
+
+    // parameter SRAMs by halves, with the low halves written twice
+    words = {0, 63};
+    for (int n = 0; n < 10; n++) words.push_back(stim.random_range(1, 62));
+    for (int bank = 0; bank < 2; bank++)
+      foreach (words[n])
+        for (int half = 0; half < 2; half++) begin
+          param_image[bank][2 * words[n] + half] = stim.random32();
+          addresses.push_back(16'h2000 + 16'(bank * 128 + 2 * words[n] + half));
+          data.push_back(param_image[bank][2 * words[n] + half]);
+        end
+    bulk_write(addresses, data);
+    addresses = {};
+    data = {};
+    for (int bank = 0; bank < 2; bank++)
+      foreach (words[n]) begin
+        param_image[bank][2 * words[n]] = stim.random32();
+        addresses.push_back(16'h2000 + 16'(bank * 128 + 2 * words[n]));
+        data.push_back(param_image[bank][2 * words[n]]);
+      end
+    bulk_write(addresses, data);
+    for (int bank = 0; bank < 2; bank++)
+      foreach (words[n])
+        for (int half = 0; half < 2; half++)
+          reg_check(16'h2000 + 16'(bank * 128 + 2 * words[n] + half),
+                    param_image[bank][2 * words[n] + half], "parameter SRAM half");
+
+    // weight and bias SRAMs, read back at random words and both ends
+    load_srams(0);
+    words = {0, 255};
+    for (int n = 0; n < 2; n++) words.push_back(stim.random_range(1, 254));
+    for (int s = 0; s < 4; s++)
+      foreach (words[n]) reg_check(16'h1000 + 16'(s * 256 + words[n]), model.weight_sram[s][words[n]], "weight SRAM");
+    words = {0, 31, 32, 47, 48};
+    foreach (words[n]) reg_check(16'h1400 + 16'(words[n]), model.bias_sram[words[n]], "bias SRAM");
+
+    configure_random(9, 11);
+    reg_write(CONTROL, 32'd0);
+
+    // rejects while running
+    for (int n = 0; n < 8; n++) begin
+      stim.make_typical(beats, 5);
+      append_event(stream, beats, 0);
+      for (int idle = 0; idle < period_p - BEATS; idle++) stream.push_back('{0, 0, 0, 64'd0});
+    end
+    launch_sequence(stream, cycle + 4);
+    repeat (40) @(negedge core_clk);
+    reg_check(STATUS, 32'd1, "STATUS while running");
+    ring_expect(WRITE, THRESHOLD, 32'h0, 8, 3, value);
+    ring_expect(WRITE, 16'h1000, ~model.weight_sram[0][0], 8, 3, value);
+    ring_expect(READ, 16'h1400, 32'd0, 8, 3, value);
+    ring_expect(WRITE, 16'h2001, 32'd0, 8, 3, value);
+    reg_check(THRESHOLD, config_threshold, "THRESHOLD after a rejected write");
+    wait_records();
+    check_counters("rejects while running");
+
+    // a stop written while an event arrives, which still gets its record
+    stim.make_typical(beats, 5);
+    stream = {};
+    append_event(stream, beats, period_p - G - (BEATS - 1));
+    wait (tx_frames.size() == 0 && tx_bits == 0);
+    @(negedge ring_clk);
+    #0.1;
+    tx_frames.push_back(make_frame(0, WRITE, CONTROL, 32'd1));
+    tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
+    found_time = $realtime + ring_period / 2.0 + 59.0 * ring_period;
+    launch_sequence(stream, cycle + longint'((found_time - $realtime) / core_period) - 150);
+    pop_reply(got);
+    if (got[51:48] !== 4'h8) fail($sformatf("stop write while running: reply %h", got[51:48]));
+    pop_reply(got);
+    if (got[51:48] !== 4'd2) fail($sformatf("stop write while running: state %0d", got[51:48]));
+    stop_state = 1;
+    wait_driver();
+    stim.make_typical(beats, 5);
+    send_event(beats);
+    wait_records();
+    reg_check(STATUS, 32'd2, "STATUS when halted");
+    reg_check(16'h1000, model.weight_sram[0][0], "weight SRAM after a rejected write");
+    check_counters("stopped");
+
+    // new setup, restart
+    configure_random(9, 11);
+    reg_write(CONTROL, 32'd2);
+    for (int n = 0; n < 3; n++) begin
+      stim.make_typical(beats, 6);
+      send_event(beats);
+    end
+    wait_records();
+    check_counters("restarted");
+  endtask
+
+  // seeds, merges and relative angles
+  task automatic send_r7();
+    event_beats_t beats;
+    stim.clear_event(beats, stim.next_header());
+    stim.put_tower(beats, 0, 5, 2, 25);
+    stim.put_tower(beats, 0, 5, 6, 200);
+    stim.put_tower(beats, 1, 5, 4, 150);
+    send_event(beats);
+  endtask
+
+  task automatic send_r8();
+    event_beats_t beats;
+    stim.clear_event(beats, stim.next_header());
+    stim.put_tower(beats, 0, 7, 4, 100);
+    stim.put_tower(beats, 0, 7, 5, 30);
+    stim.put_tower(beats, 0, 7, 6, 90);
+    stim.put_tower(beats, 0, 31, 9, 90);
+    stim.put_tower(beats, 0, 0, 9, 30);
+    stim.put_tower(beats, 0, 1, 9, 100);
+    stim.put_tower(beats, 0, 20, 0, 100);
+    stim.put_tower(beats, 0, 20, 1, 30);
+    stim.put_tower(beats, 0, 20, 2, 90);
+    stim.put_tower(beats, 1, 24, 15, 100);
+    stim.put_tower(beats, 1, 24, 14, 30);
+    stim.put_tower(beats, 1, 24, 13, 90);
+    stim.put_tower(beats, 1, 30, 7, 90);
+    stim.put_tower(beats, 1, 31, 7, 30);
+    stim.put_tower(beats, 1, 0, 7, 100);
+    send_event(beats);
+  endtask
+
+  // the last seed of the first layer claims the best cluster of the next one
+  task automatic send_r3(int first, int second);
+    event_beats_t beats;
+    stim.clear_event(beats, stim.next_header());
+    stim.put_tower(beats, first, 10, 3, 220);
+    stim.put_tower(beats, first, 20, 8, 120);
+    stim.put_tower(beats, first, 26, 12, 60);
+    stim.put_tower(beats, second, 26, 13, 250);
+    stim.put_tower(beats, second, 4, 5, 90);
+    stim.put_tower(beats, second, 14, 10, 40);
+    stim.add_tracks(beats, 3);
+    send_event(beats);
+  endtask
+
+  task automatic send_r9();
+    event_beats_t beats;
+    stim.clear_event(beats, stim.next_header());
+    stim.put_tower(beats, 0, 1, 9, 250);
+    stim.put_tower(beats, 0, 30, 2, 200);
+    stim.put_tower(beats, 0, 27, 0, 180);
+    stim.put_tower(beats, 0, 17, 15, 150);
+    stim.put_tower(beats, 1, 30, 2, 240);
+    stim.put_tower(beats, 1, 1, 9, 255);
+    stim.put_tower(beats, 1, 12, 3, 255);
+    for (int t = 0; t < 16; t++) stim.put_hit(beats, 30, t);
+    stim.put_hit(beats, 1, 8);
+    stim.put_hit(beats, 2, 9);
+    send_event(beats);
+  endtask
+
+  task automatic run_matching();
+    event_beats_t beats;
+
+    // EM then hadronic, hadronic windows of two, chamber windows of three
+    reconfigure({12'd0, 4'd1, 8'd10, 8'd10}, 32'h0000_0fa5, 32'h34, 32'h0000_002c);
+    send_r7();
+    send_r8();
+    send_r3(0, 1);
+    send_r9();
+    for (int n = 0; n < 3; n++) begin
+      stim.make_typical(beats, stim.random_range(6, 12));
+      send_event(beats);
+    end
+
+    // hadronic then EM
+    reconfigure({12'd0, 4'd1, 8'd10, 8'd10}, 32'h0000_0f5a, 32'h31, 32'h0000_003d);
+    send_r3(1, 0);
+    send_r7();
+    send_r9();
+
+    // chamber, EM, hadronic, sorted on the chamber total
+    reconfigure({12'd0, 4'd2, 8'd10, 8'd10}, 32'h0000_0fff, 32'h12, 32'h0000_004c);
+    for (int n = 0; n < 4; n++) begin
+      stim.make_typical(beats, stim.random_range(6, 14));
+      send_event(beats);
+    end
+    send_r8();
+
+    // random setups
+    for (int n = 0; n < 3; n++) begin
+      logic [31:0] order;
+      order = {26'd0, 2'(stim.random_range(0, 3)), 2'(stim.random_range(0, 2)), 2'(stim.random_range(0, 2))};
+      reconfigure(random_threshold(), {20'd0, 12'(stim.random32())}, order, random_network(12, 13));
+      for (int k = 0; k < 3; k++) begin
+        stim.make_typical(beats, stim.random_range(4, 14));
+        send_event(beats);
+      end
+    end
+    wait_records();
+    check_counters("matching");
+  endtask
+
+  // main
+
+  initial begin
+    real limit_us;
+    logic [31:0] seed_word;
+    #0.002;
+    seed_word = 32'h9e37_79b9 ^ 32'(seed * 7919);
+    for (int i = 0; i < test_name.len(); i++) seed_word = seed_word * 31 + 32'(test_name[i]);
+    stim = new(seed_word);
+    latency_d = 0;
+    period_p = 576;
+    lanes = 8;
+
+    limit_us = 60000.0;
+    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = (ring_period > 20.0) ? 60000.0 : 8000.0;
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: run not finished after %.0f us", limit_us));
+        finish_run();
+      end
+    join_none
+
+    $display("run %s, core_clk %.2f ns, ring_clk %.2f ns, seed %0d", test_name, core_period,
+             ring_period, seed);
+    if (test_name == "matching") start_running(1, 12, 13);
+    else if (test_name != "ring") start_running(0, 9, 11);
+    case (test_name)
+      "events": run_events();
+      "workload": run_workload();
+      "framing": run_framing();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "ring": run_ring();
+      "matching": run_matching();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    if (first_latency < 0) fail("no record was checked");
+    $display("events accepted %0d, records checked against the model %0d, ring frames %0d",
+             events_checked, records_checked, ring_frames);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endfunction
+
+endmodule
