@@ -3,7 +3,7 @@ Design review
 
 The plan of the slice was reviewed on the requirements and the first plan, before design work began, by reviewers who had no part in the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. The plan was then fixed, and the specification and the interface document state the fixed design. No requirement was eased.
 
-Every covering test is a run of the top-level testbench, selected by its plusarg. Tests and runs that do not exist yet are marked planned. A planned check counts as failing until it has run.
+Most covering tests are runs of the top-level testbench, named by their plusargs in ``design.json``. A test that does not exist yet is marked planned and counts as failing until it has run. "Passes" means that the test passed in the sign-off bench check of the commit that added the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -19,32 +19,32 @@ Every covering test is a run of the top-level testbench, selected by its plusarg
      - EM towers of 40 at every odd theta of one phi row give four maxima a step. A four-entry queue writing one entry a step lost ranks 6 and 7 of an eight-cluster event to the overflow count, and the unwritten entries kept the previous event's clusters.
      - serious
      - The merge rule (R8) keeps centres at least three apart, so a half row gives at most three clusters and three rows at most six. A six-entry queue per pipe then never overflows (specification, section Candidate queues). Every entry has a valid bit, cleared by the start marker.
-     - ``+test=dense``, ``+test=overflow``
-     - planned
+     - ``+test=events`` and ``+test=events +seed=2``: the densest legal pattern in both pipes with all 32 kept and the overflow count exact, then an event with fewer clusters
+     - passes
    * - R2
      - A core reset with a ring write pending. The ring kept its request high and the core executed the write two cycles after its reset ended. A read with its acknowledge in flight returned the cleared holding register as good data.
      - serious
      - The core's reset state is synchronized into the ring domain. While it is asserted the ring refuses core commands, ends a pending one as failed and lowers its request. The core reset lasts at least three ``ring_clk`` periods, and the data of the crossing is not reset.
-     - ``+test=core_reset`` (a reset with a write pending and one with a read acknowledge in flight, each followed by a ring command in the first cycle after the reset ends)
-     - planned
+     - ``+test=core_reset``: 28 core resets swept across the ring handshake (write pending, read acknowledge in flight), each followed by an event beat and a ring frame in the first cycle accepted after the reset
+     - passes
    * - R3
      - A last EM seed claims hadronic entry 3 and the next seed, hadronic, waits on that claim. Find-first and read, window compare, a 32-way maximum and the update add up to 17.3 ns with clock to output, setup, uncertainty and OCV, against 15.0 ns for two cycles.
      - serious
      - Seed selection, the seed read and the window comparisons run ahead of the loop. The loop holds only the candidate mask, the selection and the used-flag update, with a register inside the selection tree. A pre-selected seed that a step in flight has claimed at a layer change is dropped and its slot stays empty.
-     - placed timing of ``match_unit`` at the slow corner, with the loop's worst path, in the run records, and ``+test=matching`` for a layer change whose pre-selected seed was just claimed
-     - planned
+     - run record placement-lanes4 (the loop's worst path at +0.98 ns, placed, slow corner), and ``+test=matching`` for a layer change whose pre-selected seed was just claimed, in both seed orders
+     - passes at placement; routed timing not yet measured
    * - R4
      - At N = 8, events of one beat every four cycles sent every 576 cycles start 32 cycles after the previous end. The first plan's start rule of 96 cycles rejected every one of them, although it allowed idle cycles.
      - moderate
      - The hazard is real, because the next event would overwrite the register file during matching. The spacing rules are stated as the sender's obligations, with G = 128 derived from the schedule (specification, section Start spacing) and spans up to P - G. A violating event is dropped without a record and counted.
-     - ``+test=framing`` (gappy events starting at exactly G, and one start marker at G - 1)
-     - planned
+     - ``+test=framing``: gappy events from exactly G to P, a start marker at G - 1, end markers at P - 1 and P
+     - passes
    * - R5
      - A core reset in mid-traffic cleared the thresholds, windows, seed order and shift while the weights stayed in the SRAMs. The next event was processed with zeros and its decision looked valid.
      - moderate
      - ``CONTROL`` and the config registers survive a core reset alone and clear only when both resets are asserted together.
-     - ``+test=core_reset`` (an event in the first cycle allowed after the reset, whose record must equal the model's under the unchanged setup)
-     - planned
+     - ``+test=core_reset``: an event in the first cycle allowed after the reset, whose record must equal the model's under the unchanged setup and SRAM contents
+     - passes
    * - R6
      - In shift mode the SRAM clocks run at 25 MHz with the flip-flops on ``A_MEN`` and ``A_WEN`` in the chains, so a pattern with both at 1 writes the SRAM.
      - moderate
@@ -56,34 +56,34 @@ Every covering test is a run of the top-level testbench, selected by its plusarg
      - moderate
      - The seed is the unused cluster of the seed layer with the highest total, the lower rank on a tie, as in the reference's matching.
      - ``+test=matching``, with this case
-     - planned
+     - passes
    * - R8
      - EM towers of 100, 30 and 90 at theta 4, 5 and 6 give two maxima whose 3 x 3 sums both contain the 30, totals of 130 and 120 for 220 deposited.
      - moderate
      - A maximum within two positions of a higher one is merged into it, so kept centres are at least three apart and no tower counts in two clusters.
-     - ``+test=merge``, with this case, at the phi wrap and at both theta edges
-     - planned
+     - ``+test=matching``, with this case at the phi wrap and at both theta edges
+     - passes
    * - R9
      - With the leading object at phi 1 and another at phi 30, a relative phi of -3 and an EM energy of 200 cannot share one 8-bit multiplicand format.
      - moderate
      - The multiplicand is 9-bit signed, sign-extended for angle components and zero-extended for the others. The 24-bit accumulator holds the worst case (specification, section Accumulator width).
-     - ``+test=angles`` (negative relative angles with the largest weights, against the model)
-     - planned
+     - ``+test=matching``: negative relative angles with all weights +127 and all -128, against the model
+     - passes
    * - R10
      - The north strip's macros take 1985.6 um of a 2080 um core and no macro edge falls near the middle, so a clock pin there sits above an SRAM that no signal can cross. Swapping the bias SRAM with a weight SRAM changes no width.
      - moderate
      - The clock and reset pins sit in the gap between the parameter SRAMs, and the ring and scan pins at the west end of both edges. If the core is narrower than about 2,050 um, the bias SRAM moves into the band (specification, section Floorplan).
-     - the floorplan check script for pin sides and gaps, and the placed layout picture
-     - planned
+     - ``make check-floorplan`` on the placed design (pin sides and gaps) and the placed picture in run record placement-lanes4
+     - passes
    * - R11
      - At the minimum interval the next event's header arrives at cycle 440, before this event's record leaves, so a header register reloaded at every start marker sent the next event's header.
      - minor
      - The header and the overflow count are copied to the record side when the network input buffer is loaded at cycle 120.
-     - ``+test=workload`` (back-to-back events at the interval P with distinct headers)
-     - planned
+     - ``+test=workload``: twelve back-to-back events at the interval P with distinct headers
+     - passes
    * - R12
-     - Multiplying the N activations into the output node at once needs N more multipliers, about 3,400 cells at N = 8, which the size estimate lacked.
+     - Multiplying the N activations into the output node at once needs N more multipliers, about 3,400 cells at eight lanes, which the size estimate lacked.
      - minor
      - One output multiply-accumulate takes the N held activations during the first N cycles of the next group.
-     - the first synthesis's cell count by unit, in the run records
-     - planned
+     - the first synthesis's cell count by unit, run record synthesis-lanes
+     - done

@@ -39,3 +39,11 @@ One row for each run that decided something. Slacks are in ns at the slow corner
      - not run
      - not run
      - 1.361 mm2, 46.5% of 2.927 mm2
+   * - bench and mutants (bench-bringup)
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 9 of 9 runs pass; mutants 20 of 30
