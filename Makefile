@@ -12,10 +12,12 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_SDC := constraints/$(TOP).flow.sdc
 FLOW_SCRIPTS := flow/setup.tcl flow/settings.tcl
 PLACED_DEF := $(FLOW_DIR)/06_detail_place.def
+PLACED_NETLIST := $(FLOW_DIR)/06_detail_place.v
+EQCHECK_DIR ?= $(BUILD)/eqcheck
 
 export PDK_ROOT FLOW_HOME
 
-.PHONY: synth floorplan place early check-floorplan test-check-floorplan clean
+.PHONY: synth floorplan place early check-floorplan test-check-floorplan eqcheck test-eqcheck check-place test-check-place picture ci clean
 
 # synthesis
 synth: $(NETLIST)
@@ -54,6 +56,12 @@ $(FLOW_DIR)/05_scan_stitch.odb: $(FLOW_DIR)/04_global_place.odb flow/scan_stitch
 $(PLACED_DEF): $(FLOW_DIR)/05_scan_stitch.odb flow/detail_place.tcl
 	$(call stage,detail_place,$<)
 
+# detailed placement writes no netlist, so it is taken from the placed database
+$(PLACED_NETLIST): $(PLACED_DEF)
+	printf 'read_db %s\nwrite_verilog %s\n' $(FLOW_DIR)/06_detail_place.odb $@ \
+	  | $(LAYOUT) /dev/stdin > $(FLOW_DIR)/06_detail_place_netlist.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/06_detail_place_netlist.log; exit 1; }
+
 # checks on the placed design
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(TOP).early
@@ -70,5 +78,43 @@ test-check-floorplan: $(PLACED_DEF)
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan/moved_pin.log 2>&1
 	grep "^FAIL  pins .*ev_data\[0\]:north" $(BUILD)/check_floorplan/moved_pin.log
 
+# the placed design: constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies
+SDC_COMPLAINTS := STA-036[3-9]|STA-0473|There (is|are) [0-9]+ unconstrained|CHECK FAIL
+
+define check_place
+	FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(1) FLOW_FROM=$(FLOW_DIR)/06_detail_place.odb \
+	  $(LAYOUT) flow/check_place.tcl > $(2) 2>&1 || { grep "CHECK\|Error" $(2); exit 1; }
+	! grep -E "$(SDC_COMPLAINTS)" $(2)
+endef
+
+check-place: $(PLACED_DEF) flow/check_place.tcl
+	$(call check_place,$(FLOW_SDC),$(FLOW_DIR)/check_place.log)
+	grep "^CHECK macros" $(FLOW_DIR)/check_place.log
+
+# the check must refuse a constraint that names no port
+test-check-place: $(PLACED_DEF) flow/check_place.tcl tests/cases/flow_missing_port.sdc
+	-FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_SDC=tests/cases/flow_missing_port.sdc \
+	  FLOW_FROM=$(FLOW_DIR)/06_detail_place.odb $(LAYOUT) flow/check_place.tcl > $(FLOW_DIR)/check_place_missing_port.log 2>&1
+	grep -E "$(SDC_COMPLAINTS)" $(FLOW_DIR)/check_place_missing_port.log | grep "ev_strobe"
+
+# layout picture of a DEF
+picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(DEF) $(PNG) 1200
+
+# continuous integration, also the project's test command
+ci:
+	bash scripts/ci.sh
+
+# equivalence of the placed netlist with the RTL
+eqcheck: $(PLACED_NETLIST)
+	$(PROVE_EQUAL) $(EQCHECK_DIR)/placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(MAC_LANES) $(RTL)
+
+# the check must refuse the placed netlist with one gate changed
+test-eqcheck: $(PLACED_NETLIST)
+	@mkdir -p $(EQCHECK_DIR)
+	sh tests/cases/eqcheck_one_gate.sh $(PLACED_NETLIST) $(EQCHECK_DIR)/one_gate.v
+	$(PROVE_EQUAL) $(EQCHECK_DIR)/one_gate $(EQCHECK_DIR)/one_gate.v $(SYNTH_DIR)/stages $(MAC_LANES) $(RTL); \
+	  test $$? -eq 1
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/signoff/$(TOP).early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQCHECK_DIR) $(BUILD)/signoff/$(TOP).early

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# runs each CI step, goes on after a failure, and ends with a count of steps passed and failed
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+steps=(
+  "function:signoff run signoff/l2t_slice.toml --only lock,design,bench,coverage,goals --out build/signoff/l2t_slice.function"
+  "place:make place"
+  "check-place:make check-place"
+  "test-check-place:make test-check-place"
+  "check-floorplan:make check-floorplan"
+  "test-check-floorplan:make test-check-floorplan"
+  "eqcheck:make eqcheck"
+  "early:make early"
+)
+
+passed=0
+failed=0
+for step in "${steps[@]}"; do
+  name=${step%%:*}
+  command=${step#*:}
+  start=$(date +%s)
+  if bash -c "$command" > "build/ci/$name.log" 2>&1; then
+    result=PASS
+    passed=$((passed + 1))
+  else
+    result=FAIL
+    failed=$((failed + 1))
+    tail -n 25 "build/ci/$name.log"
+  fi
+  echo "$result $name ($(( $(date +%s) - start )) s): $command"
+done
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

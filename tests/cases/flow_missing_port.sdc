@@ -1,0 +1,74 @@
+# core clock
+create_clock -name core_clk -period 7.5 [get_ports core_clk]
+
+# ring clock, asynchronous to the core clock
+create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+
+# margins
+set_clock_uncertainty -setup 0.225 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# test control
+# test_mode selects the reset bypass and blocks SRAM writes, and it never toggles while a clock runs
+set_case_analysis 0 [get_ports test_mode]
+# scan_en stays free here, unlike in the functional modes, so that shift paths get hold repair
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {rec_data[*] rec_valid rec_start rec_end}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# event stream, west edge
+set event_ports [get_ports {ev_data[*] ev_valid ev_start ev_end}]
+set_input_delay {*}$core -max 3.0 $event_ports
+set_input_delay {*}$core -min 0.0 $event_ports
+
+# trigger record, east edge
+set record_ports [get_ports {rec_data[*] rec_valid rec_start rec_end}]
+set_output_delay {*}$core -max 3.75 $record_ports
+set_output_delay {*}$core -min 0.0 $record_ports
+
+# register ring
+set_input_delay {*}$ring -max 22.5 [get_ports ring_in]
+set_input_delay {*}$ring -min 0.0 [get_ports ring_in]
+set_output_delay {*}$ring -max 22.5 [get_ports ring_out]
+set_output_delay {*}$ring -min 0.0 [get_ports ring_out]
+
+# scan, at 40% of each chain's clock
+set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 3.0 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 3.0 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$ring -max 20.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring -max 20.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[8]}]
+# these ports change at the 25 MHz shift rate, so their paths keep a bound of half a shift period in place of
+# a core period, and keep their hold checks
+set_max_delay 20.0 -from $core_scan_in
+set_max_delay 20.0 -to $core_scan_out
+
+# clock domain crossings
+# the ring bridge hands requests and acknowledges over two-flop synchronizers, so the data path only needs a
+# bound of one core period against skew, and hold between the unrelated clocks has no meaning
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 7.5
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 7.5
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# asynchronous resets
+# both resets assert asynchronously and are released by their reset_sync, so only a bound is kept
+set reset_ports [get_ports {core_rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency -from $reset_ports 7.5
+set_false_path -hold -from $reset_ports
+
+# deliberate test input: names a port that the slice does not have
+set_input_delay 1.0 -clock core_clk [get_ports ev_strobe]
