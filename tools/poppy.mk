@@ -1,0 +1,8 @@
+# the simulator, four-state, on a file list with the testbench module tb as top
+SIM_TIMEOUT ?= 1800
+SIM_SEED ?= 1
+SIMULATE = timeout $(SIM_TIMEOUT) $(POPPY) sim --top tb --seed $(SIM_SEED) --threads $(TOOL_THREADS) \
+  --timescale 1ns/1ps -f
+# netlists run without the cells' timing paths and checks
+SIMULATE_NETLIST = timeout $(SIM_TIMEOUT) $(POPPY) sim --top tb --seed $(SIM_SEED) --threads $(TOOL_THREADS) \
+  -nospecify -f
