@@ -118,3 +118,38 @@ test-eqcheck: $(PLACED_NETLIST)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQCHECK_DIR) $(BUILD)/signoff/$(TOP).early
+
+# scan shift simulation of the placed netlist, four-state reset simulation of the RTL
+include tools/poppy.mk
+
+SCAN_SIM_DIR ?= $(BUILD)/scan_sim
+RESET_SIM_DIR ?= $(BUILD)/reset_sim
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SIM_PYTHON := $(or $(PYTHON_EXE),python3)
+
+.PHONY: scan-sim test-scan-sim reset-sim test-reset-sim
+
+scan-sim: $(SCAN_NETLIST)
+	SIMULATE="$(SIMULATE_NETLIST)" PYTHON_EXE=$(SIM_PYTHON) sh scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_SIM_DIR)/placed
+
+# the check must fail on an SRAM enabled in test mode and on a flop that does not shift
+test-scan-sim: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_SIM_DIR)/sram_enable $(SCAN_SIM_DIR)/scan_enable
+	$(SIM_PYTHON) tests/cases/scan_sim_sram_enable.py $(SCAN_NETLIST) $(SCAN_SIM_DIR)/sram_enable/netlist.v u_weight_sram2
+	! SIMULATE="$(SIMULATE_NETLIST)" PYTHON_EXE=$(SIM_PYTHON) \
+	  sh scripts/scan_shift.sh $(SCAN_SIM_DIR)/sram_enable/netlist.v $(SCAN_SIM_DIR)/sram_enable
+	grep "SRAM u_weight_sram2: [0-9]* words changed" $(SCAN_SIM_DIR)/sram_enable/sim.log
+	$(SIM_PYTHON) tests/cases/scan_sim_scan_enable.py $(SCAN_NETLIST) $(SCAN_SIM_DIR)/scan_enable/netlist.v 5
+	! SIMULATE="$(SIMULATE_NETLIST)" PYTHON_EXE=$(SIM_PYTHON) \
+	  sh scripts/scan_shift.sh $(SCAN_SIM_DIR)/scan_enable/netlist.v $(SCAN_SIM_DIR)/scan_enable
+	grep "chain 5 (length [0-9]*): [0-9]* of [0-9]* bits wrong" $(SCAN_SIM_DIR)/scan_enable/sim.log
+
+reset-sim: design.json tests/reset/reset_tb.sv
+	SIMULATE="$(SIMULATE)" PYTHON_EXE=$(SIM_PYTHON) sh scripts/reset_sim.sh $(RESET_SIM_DIR)/rtl
+
+# the check must fail on a record transmitter whose rec_valid flop has no reset
+test-reset-sim: design.json tests/reset/reset_tb.sv
+	sh tests/cases/reset_sim_valid_no_reset.sh $(RESET_SIM_DIR)/valid_no_reset/record_tx.sv
+	! SIMULATE="$(SIMULATE)" PYTHON_EXE=$(SIM_PYTHON) \
+	  sh scripts/reset_sim.sh $(RESET_SIM_DIR)/valid_no_reset $(RESET_SIM_DIR)/valid_no_reset/record_tx.sv
+	grep "both resets: rec_valid is unknown" $(RESET_SIM_DIR)/valid_no_reset/sim.log
