@@ -49,8 +49,8 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
      - In shift mode the SRAM clocks run at 25 MHz with the flip-flops on ``A_MEN`` and ``A_WEN`` in the chains, so a pattern with both at 1 writes the SRAM.
      - moderate
      - The SRAM wrappers hold ``A_MEN`` low while ``test_mode`` is high.
-     - the scan shift simulation through every chain, comparing the SRAM contents before and after, with the full flow
-     - planned
+     - ``make scan-sim``: every chain of the placed netlist shifted in test mode, every word of the seven SRAMs compared before and after shifting and a capture
+     - passes
    * - R7
      - EM clusters A (total 25, rank 0) and B (total 200, rank 1) both have hadronic cluster H (150) in their windows. Seeds taken in rank order let A claim H and left B without it.
      - moderate

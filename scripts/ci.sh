@@ -12,6 +12,8 @@ steps=(
   "check-floorplan:make check-floorplan"
   "test-check-floorplan:make test-check-floorplan"
   "eqcheck:make eqcheck"
+  "scan-sim:make scan-sim"
+  "reset-sim:make reset-sim"
   "early:make early"
 )
 
