@@ -319,6 +319,11 @@ package l2t_model_pkg;
         for (int j = 0; j < 8; j++) record[1 + k][8 * j +: 8] = inputs[8 * k + j];
     endfunction
 
+    // parameter SRAM half of a kept cluster
+    function logic [31:0] parameter_word(int rank);
+      return {8'd0, 4'(clusters[rank].hits), 12'(clusters[rank].ring), 8'(clusters[rank].centre)};
+    endfunction
+
     // diagnostics
     function void print_clusters();
       string layer_name [3] = '{"em", "had", "chamber"};

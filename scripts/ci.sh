@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
 steps=(
-  "function:signoff run signoff/l2t_slice.toml --only lock,design,bench,coverage,goals --out build/signoff/l2t_slice.function"
+  "function:signoff run signoff/l2t_slice.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/l2t_slice.function"
   "place:make place"
   "check-place:make check-place"
   "test-check-place:make test-check-place"

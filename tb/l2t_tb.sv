@@ -1017,6 +1017,154 @@ module l2t_tb;
     send_event(beats);
     wait_records();
     check_counters("restarted");
+
+    parameter_readback();
+    reject_near_halt();
+    command_behind_handshake();
+    wait_records();
+    check_counters("ring corners");
+  endtask
+
+  // a chamber cluster of nine hits, its parameters read back from the SRAM half it took
+  task automatic parameter_readback();
+    event_beats_t beats;
+    logic [31:0] header, want, low, high;
+    logic [15:0] base;
+    for (int bank = 0; bank < 2; bank++) begin
+      base = 16'h2000 + 16'(bank * 128);
+      wait_records();
+      reg_write(CONTROL, 32'd1);
+      reg_write(base, 32'd0);
+      reg_write(base + 16'd1, 32'd0);
+      reg_write(CONTROL, 32'd0);
+
+      header = stim.next_header();
+      header[0] = 1'(bank);
+      stim.clear_event(beats, header);
+      for (int p = 10; p <= 12; p++)
+        for (int t = 1 + 8 * bank; t <= 3 + 8 * bank; t++) stim.put_hit(beats, p, t);
+      send_event(beats);
+      wait_records();
+      if (model.clusters.size() != 1) fail("parameter case: the model finds more than one cluster");
+      want = model.parameter_word(0);
+
+      reg_write(CONTROL, 32'd1);
+      reg_read(base, low);
+      reg_read(base + 16'd1, high);
+      if (!((low === want && high === 32'd0) || (high === want && low === 32'd0)))
+        fail($sformatf("parameter word 0 of bank %0d holds %h %h, expected %h in one half", bank,
+                       high, low, want));
+      reg_write(CONTROL, 32'd0);
+    end
+  endtask
+
+  // config writes that reach the core around the last record beat, with stop set
+  task automatic reject_near_halt();
+    event_beats_t beats;
+    logic [59:0] got;
+    logic [3:0] code, state;
+    longint last_beat;
+    int rejected, done;
+    rejected = 0;
+    done = 0;
+    for (int offset = -12; offset <= 12; offset++) begin
+      reg_write(CONTROL, 32'd0);
+      stim.make_typical(beats, 3);
+      send_event(beats);
+      last_beat = last_accepted_end + latency_d + 8;
+      reg_write(CONTROL, 32'd1);
+
+      // the frame is found about 81 core cycles after it is queued
+      while (cycle < last_beat + offset - 86) @(negedge core_clk);
+      wait (tx_frames.size() == 0 && tx_bits == 0);
+      @(negedge ring_clk);
+      #0.1;
+      tx_frames.push_back(make_frame(0, WRITE, THRESHOLD, config_threshold));
+      tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
+      pop_reply(got);
+      code = got[51:48];
+      pop_reply(got);
+      state = got[51:48];
+      while (state == 4'd1) begin
+        tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
+        pop_reply(got);
+        state = got[51:48];
+      end
+      if (code != 4'h8) fail($sformatf("write near the halt: reply %h", code));
+      else if (state == 4'd3) begin
+        rejected++;
+        expect_rejects++;
+      end else if (state == 4'd2) begin
+        done++;
+      end else begin
+        fail($sformatf("write near the halt: state %0d", state));
+      end
+      wait_records();
+    end
+    if (rejected == 0 || done == 0)
+      fail($sformatf("writes near the halt: %0d rejected, %0d done; the sweep missed the halt", rejected, done));
+    reg_write(CONTROL, 32'd0);
+  endtask
+
+  // a second command found while the first handshake returns to zero; the ring clock is
+  // made fast for this, because at any slower rate the next frame comes after the handshake
+  task automatic command_behind_handshake();
+    logic [59:0] got;
+    logic [3:0] first_code, second_code, state;
+    logic [31:0] value;
+    real saved_period;
+    int busy, taken;
+    busy = 0;
+    taken = 0;
+    wait (tx_frames.size() == 0 && tx_bits == 0 && ring_requests.size() == 0);
+    repeat (2) @(negedge ring_clk);
+    saved_period = ring_period;
+    ring_period = 1.0;
+    repeat (8) @(negedge ring_clk);
+
+    for (int gap = 0; gap < 40; gap++) begin
+      @(negedge ring_clk);
+      #0.01;
+      tx_frames.push_back(make_frame(0, READ, ID, 32'd0));
+      repeat (60 + gap) @(negedge ring_clk);
+      #0.01;
+      tx_frames.push_back(make_frame(0, READ, THRESHOLD, 32'd0));
+      tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
+      pop_reply(got);
+      first_code = got[51:48];
+      pop_reply(got);
+      second_code = got[51:48];
+      pop_reply(got);
+      state = got[51:48];
+      value = got[31:0];
+      while (state == 4'd1) begin
+        tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
+        pop_reply(got);
+        state = got[51:48];
+        value = got[31:0];
+      end
+      if (first_code != 4'h8) fail($sformatf("first read, gap %0d: reply %h", gap, first_code));
+      if (second_code == 4'h8) begin
+        taken++;
+        if (state != 4'd2 || value !== config_threshold)
+          fail($sformatf("second read taken after a gap of %0d bits: state %0d data %h, THRESHOLD is %h",
+                         gap, state, value, config_threshold));
+      end else if (second_code == 4'h9) begin
+        busy++;
+        if (state != 4'd2 || value !== 32'(lanes))
+          fail($sformatf("second read refused after a gap of %0d bits: state %0d data %h, ID is %h",
+                         gap, state, value, 32'(lanes)));
+      end else begin
+        fail($sformatf("second read after a gap of %0d bits: reply %h", gap, second_code));
+      end
+    end
+    if (busy == 0 || taken == 0)
+      fail($sformatf("commands behind a handshake: %0d refused, %0d taken; the sweep missed the handshake", busy, taken));
+    readback = value;
+
+    repeat (2) @(negedge ring_clk);
+    ring_period = saved_period;
+    repeat (4) @(negedge ring_clk);
   endtask
 
   // core reset with a command pending or acknowledged, swept over the pending window
@@ -1417,8 +1565,146 @@ module l2t_tb;
     send_event(beats);
   endtask
 
+  // EM towers every third row and column from row 3, ranked ahead of every hadronic cluster
+  function automatic void put_em_grid(ref event_beats_t beats, input int count, input int value);
+    int placed;
+    placed = 0;
+    for (int p = 3; p < 27; p += 3)
+      for (int t = 0; t < 16; t += 3)
+        if (placed < count) begin
+          stim.put_tower(beats, 0, p, t, value);
+          placed++;
+        end
+  endfunction
+
+  // the hadronic winner of an EM seed between ranks 11 and 12, totals 80 and 64
+  task automatic send_group_edge();
+    event_beats_t beats;
+    stim.clear_event(beats, stim.next_header());
+    stim.put_tower(beats, 0, 10, 8, 200);
+    for (int n = 0; n < 10; n++) stim.put_tower(beats, 0, 16 + 3 * (n / 2), 2 + 10 * (n % 2), 50 + n);
+    stim.put_tower(beats, 1, 9, 6, 80);
+    stim.put_tower(beats, 1, 10, 10, 64);
+    send_event(beats);
+  endtask
+
+  // a hadronic candidate at rank 23, inside the hadronic window but not the chamber one
+  task automatic send_rank_23();
+    event_beats_t beats;
+    stim.clear_event(beats, stim.next_header());
+    put_em_grid(beats, 23, 100);
+    stim.put_tower(beats, 0, 12, 6, 200);
+    stim.put_tower(beats, 1, 13, 7, 120);
+    send_event(beats);
+  endtask
+
+  // a chamber cluster at rank 31, found in a step after 31 or 29 clusters and with 0 or 2
+  // calorimeter clusters of its own step
+  task automatic send_last_rank(int calorimeter);
+    event_beats_t beats;
+    stim.clear_event(beats, stim.next_header());
+    put_em_grid(beats, 31 - calorimeter, 100);
+    if (calorimeter == 2) begin
+      stim.put_tower(beats, 0, 27, 9, 90);
+      stim.put_tower(beats, 0, 27, 12, 90);
+    end
+    stim.put_hit(beats, 31, 10);
+    send_event(beats);
+  endtask
+
+  // ten EM and ten hadronic seeds, more than half of the 32 step slots
+  task automatic send_many_seeds();
+    event_beats_t beats;
+    stim.clear_event(beats, stim.next_header());
+    for (int n = 0; n < 10; n++) begin
+      stim.put_tower(beats, 0, 3 + 3 * (n / 5), 3 * (n % 5), 150 - 5 * n);
+      stim.put_tower(beats, 1, 15 + 3 * (n / 5), 3 * (n % 5), 200 - 8 * n);
+    end
+    send_event(beats);
+  endtask
+
+  // equal maxima two rows apart across the phi seam, one pair for each of theta 0 to 3 of a half
+  task automatic send_seam_merge();
+    event_beats_t beats;
+    stim.clear_event(beats, stim.next_header());
+    stim.put_tower(beats, 0, 30, 1, 40);
+    stim.put_tower(beats, 0, 0, 0, 40);
+    stim.put_tower(beats, 0, 30, 9, 40);
+    stim.put_tower(beats, 0, 0, 9, 40);
+    stim.put_tower(beats, 1, 30, 1, 40);
+    stim.put_tower(beats, 1, 0, 2, 40);
+    stim.put_tower(beats, 1, 30, 9, 40);
+    stim.put_tower(beats, 1, 0, 11, 40);
+    send_event(beats);
+  endtask
+
+  // maxima in the last phi row, next to the seam, at theta 9 to 11
+  task automatic send_seam_row(int theta);
+    event_beats_t beats;
+    stim.clear_event(beats, stim.next_header());
+    stim.put_tower(beats, 0, 31, theta, 50);
+    stim.put_tower(beats, 1, 31, 20 - theta, 70);
+    stim.put_tower(beats, 0, 15, 4, 30);
+    send_event(beats);
+  endtask
+
+  // single chamber hits in pairs one or two rows apart, so every pair is a tie of two maxima
+  task automatic send_chamber_pairs(int kind);
+    event_beats_t beats;
+    int offsets [7][2] = '{'{2, -2}, '{2, -1}, '{2, 0}, '{2, 1}, '{2, 2}, '{1, -2}, '{1, 2}};
+    stim.clear_event(beats, stim.next_header());
+    for (int n = 0; n < 4; n++) begin
+      int p, t, dp, dt;
+      dp = offsets[(kind + n) % 7][0];
+      dt = offsets[(kind + n) % 7][1];
+      p = 8 * n + stim.random_range(0, 2);
+      t = stim.random_range((dt < 0) ? 2 : 0, (dt > 0) ? 13 : 15);
+      stim.put_hit(beats, p, t);
+      stim.put_hit(beats, p + dp, t + dt);
+    end
+    send_event(beats);
+  endtask
+
+  // towers and hits of few values in the rows next to the phi seam, kept to at most eight objects
+  task automatic send_seam_ties();
+    event_beats_t beats;
+    int rows [6] = '{29, 30, 31, 0, 1, 2};
+    do begin
+      stim.clear_event(beats, stim.next_header());
+      for (int n = 0; n < 12; n++)
+        stim.put_tower(beats, n % 2, rows[stim.random_range(0, 5)], stim.random_range(0, 15),
+                       (stim.random_range(0, 2) == 0) ? 60 : 40);
+      for (int n = 0; n < 5; n++) stim.put_hit(beats, rows[stim.random_range(0, 5)], stim.random_range(0, 15));
+      model.run(beats);
+    end while (model.formed.size() > 8);
+    send_event(beats);
+  endtask
+
+  task automatic run_directed();
+    logic [31:0] threshold;
+    threshold = {12'd0, 4'd1, 8'd10, 8'd10};
+    reconfigure(threshold, 32'h0000_0060, 32'h34, 32'h0000_003c);
+    send_group_edge();
+    reconfigure(threshold, 32'h0000_0050, 32'h0c, 32'h0000_003c);
+    send_rank_23();
+    reconfigure(threshold, 32'h0000_0000, 32'h0e, 32'h0000_004c);
+    send_last_rank(0);
+    send_last_rank(2);
+    reconfigure(threshold, 32'h0000_0000, 32'h34, 32'h0000_003c);
+    send_many_seeds();
+    send_seam_merge();
+    send_seam_row(9);
+    send_seam_row(10);
+    reconfigure(threshold, 32'h0000_0000, 32'h0e, 32'h0000_000c);
+    for (int kind = 0; kind < 7; kind++) send_chamber_pairs(kind);
+    reconfigure(threshold, 32'h0000_0000, 32'h24, 32'h0000_000c);
+    for (int n = 0; n < 6; n++) send_seam_ties();
+  endtask
+
   task automatic run_matching();
     event_beats_t beats;
+
+    if (seed == 1) run_directed();
 
     // EM then hadronic, hadronic windows of two, chamber windows of three
     reconfigure({12'd0, 4'd1, 8'd10, 8'd10}, 32'h0000_0fa5, 32'h34, 32'h0000_002c);
