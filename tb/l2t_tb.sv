@@ -1665,6 +1665,97 @@ module l2t_tb;
     send_event(beats);
   endtask
 
+  // equal chamber maxima in pairs at every merge offset and column
+  // EM towers bring each event to 34 clusters, so a pair that is kept or merged the wrong way
+  // changes the overflow count.
+  task automatic send_merge_ties();
+    int offsets [7][2] = '{'{2, -2}, '{2, -1}, '{2, 0}, '{2, 1}, '{2, 2}, '{1, -2}, '{1, 2}};
+    int waiting [$];
+
+    for (int n = 0; n < 56; n++) waiting.push_back(n);
+    while (waiting.size() > 0) begin
+      event_beats_t beats;
+      int hit_phi [$];
+      int hit_theta [$];
+      int deferred [$];
+      int pairs;
+
+      stim.clear_event(beats, stim.next_header());
+      hit_phi.delete();
+      hit_theta.delete();
+      deferred.delete();
+      pairs = 0;
+      foreach (waiting[k]) begin
+        int dp, dt, column;
+        bit placed;
+        dp = offsets[waiting[k] / 8][0];
+        dt = offsets[waiting[k] / 8][1];
+        column = waiting[k] % 8;
+        placed = 0;
+        for (int pass = 0; pass < 2 && !placed; pass++) begin
+          int half, t;
+          half = (waiting[k] + pass) % 2;
+          t = 8 * half + column;
+          if (t + dt < 0 || t + dt > 15) continue;
+          for (int p = 0; p + dp < 32 && !placed; p++) begin
+            bit clear;
+            clear = 1;
+            foreach (hit_phi[h])
+              if ((phi_distance(hit_phi[h], p) <= 2 && abs_int(hit_theta[h] - t) <= 2) ||
+                  (phi_distance(hit_phi[h], p + dp) <= 2 && abs_int(hit_theta[h] - t - dt) <= 2))
+                clear = 0;
+            if (clear) begin
+              stim.put_hit(beats, p, t);
+              stim.put_hit(beats, p + dp, t + dt);
+              hit_phi.push_back(p);
+              hit_theta.push_back(t);
+              hit_phi.push_back(p + dp);
+              hit_theta.push_back(t + dt);
+              placed = 1;
+              pairs++;
+            end
+          end
+        end
+        if (!placed) deferred.push_back(waiting[k]);
+      end
+      put_em_grid(beats, 34 - pairs, 60);
+
+      model.run(beats);
+      if (model.clusters.size() + model.overflow != 34)
+        fail($sformatf("merge ties: %0d pairs give %0d clusters, not 34", pairs,
+                       model.clusters.size() + model.overflow));
+      send_event(beats);
+      waiting = deferred;
+    end
+  endtask
+
+  // 32 EM seeds in 32 step slots
+  // The weakest seeds stand at theta 15, so the last objects formed lead the theta order. Their
+  // order is reversed in the second event, because the seed of the last slot has no later slot
+  // to lose.
+  task automatic send_all_slots(bit reverse);
+    event_beats_t beats;
+    int rank, weakest;
+    stim.clear_event(beats, stim.next_header());
+    rank = 0;
+    weakest = 0;
+    for (int p = 3; p <= 18; p += 3)
+      for (int t = 0; t < 16; t += 3)
+        if (rank < 32) begin
+          if (t == 15) begin
+            stim.put_tower(beats, 0, p, t, reverse ? 20 + weakest : 24 - weakest);
+            weakest++;
+          end else begin
+            stim.put_tower(beats, 0, p, t, 250 - 3 * rank);
+          end
+          rank++;
+        end
+
+    model.run(beats);
+    if (model.formed.size() != 32) fail($sformatf("all slots: %0d objects, not 32", model.formed.size()));
+    send_event(beats);
+  endtask
+
   // towers and hits of few values in the rows next to the phi seam, kept to at most eight objects
   task automatic send_seam_ties();
     event_beats_t beats;
@@ -1697,6 +1788,10 @@ module l2t_tb;
     send_seam_row(10);
     reconfigure(threshold, 32'h0000_0000, 32'h0e, 32'h0000_000c);
     for (int kind = 0; kind < 7; kind++) send_chamber_pairs(kind);
+    send_merge_ties();
+    reconfigure(threshold, 32'h0000_0000, 32'h0c, 32'h0000_000c);
+    send_all_slots(0);
+    send_all_slots(1);
     reconfigure(threshold, 32'h0000_0000, 32'h24, 32'h0000_000c);
     for (int n = 0; n < 6; n++) send_seam_ties();
   endtask
