@@ -116,6 +116,68 @@ test-eqcheck: $(PLACED_NETLIST)
 	$(PROVE_EQUAL) $(EQCHECK_DIR)/one_gate $(EQCHECK_DIR)/one_gate.v $(SYNTH_DIR)/stages $(MAC_LANES) $(RTL); \
 	  test $$? -eq 1
 
+# clock tree, routing and the final views
+CTS_DB := $(FLOW_DIR)/07_cts.odb
+ROUTED_DB := $(FLOW_DIR)/09_detail_route.odb
+FINAL_DEF := $(FLOW_DIR)/10_finish.def
+FINAL_GDS := $(FLOW_DIR)/10_finish.gds
+FINAL_PNG := $(FLOW_DIR)/10_finish.png
+SIGNOFF_TIMEOUT ?= 7200
+
+.PHONY: cts route gds signoff slack check-final test-check-final
+
+cts: $(CTS_DB)
+
+$(CTS_DB): $(PLACED_DEF) flow/cts.tcl
+	$(call stage,cts,$(FLOW_DIR)/06_detail_place.odb)
+
+route: $(ROUTED_DB)
+
+$(FLOW_DIR)/08_global_route.odb: $(CTS_DB) flow/global_route.tcl
+	$(call stage,global_route,$<)
+
+$(ROUTED_DB): $(FLOW_DIR)/08_global_route.odb flow/detail_route.tcl
+	$(call stage,detail_route,$<)
+
+gds: $(FINAL_GDS) $(FINAL_PNG)
+
+# fill, the final DEF and netlist, and timing on extracted wires
+$(FINAL_DEF): $(ROUTED_DB) flow/finish.tcl
+	$(call stage,finish,$<)
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py $< $@ > $(FLOW_DIR)/10_finish.gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/10_finish.gds.log; exit 1; }
+
+$(FINAL_PNG): $(FINAL_DEF) scripts/layout_image.tcl
+	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
+	  > $(FLOW_DIR)/10_finish.png.log 2>&1 || { tail -20 $(FLOW_DIR)/10_finish.png.log; exit 1; }
+
+# sign-off of the routed layout, every check, and the timing checks alone between layouts
+signoff: $(FINAL_GDS) $(FINAL_PNG)
+	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+
+slack: $(FINAL_GDS)
+	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff/slack
+
+# floorplan items that the sign-off does not measure, on the final layout
+check-final: $(FINAL_DEF)
+	DEF=$(FINAL_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_final.log 2>&1 \
+	  || { grep "^FAIL" $(FLOW_DIR)/check_final.log; exit 1; }
+	grep "^floorplan check passed" $(FLOW_DIR)/check_final.log
+
+# the check must refuse a final layout with half its rows, a stray register file cell and a moved pin
+test-check-final: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/check_floorplan
+	DEF=$(FINAL_DEF) OUT=$(BUILD)/check_floorplan/final_broken.def \
+	  openroad -no_splash -exit tests/cases/check_floorplan_final_broken.tcl > $(BUILD)/check_floorplan/final_broken_make.log 2>&1
+	! DEF=$(BUILD)/check_floorplan/final_broken.def \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan/final_broken.log 2>&1
+	grep "^FAIL  outline" $(BUILD)/check_floorplan/final_broken.log
+	grep "^FAIL  utilization" $(BUILD)/check_floorplan/final_broken.log
+	grep "^FAIL  regfile" $(BUILD)/check_floorplan/final_broken.log
+	grep "^FAIL  pins .*ev_data\[0\]:north" $(BUILD)/check_floorplan/final_broken.log
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQCHECK_DIR) $(BUILD)/signoff/$(TOP).early
 

@@ -53,6 +53,6 @@ foreach port [lsort [lmap bterm [$block getBTerms] { $bterm getName }]] {
 puts "global placement: $placed port registers placed at their pins"
 if {[llength $missing]} { puts "global placement: no register directly at [join $missing {, }]" }
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 save_stage 04_global_place

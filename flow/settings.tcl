@@ -42,3 +42,22 @@ set sram_m5_pitch 10.08
 # routing, TopMetal1 and TopMetal2 carry no signal
 set min_route_layer Metal2
 set max_route_layer Metal5
+
+# clock tree and repair after it
+set port_buffer sg13g2_buf_2
+set cts_cluster_size 8
+set cts_max_skew 0.25
+set sram_clock_lead 0.4
+set sram_tap_window_min 0.1
+set sram_tap_window_max 0.4
+set sram_clock_buffer sg13g2_buf_8
+set hold_margin 0.1
+
+# global routing
+set layer_adjustment {Metal2 0.3 Metal3 0.3 Metal4 0.0 Metal5 0.1}
+
+# detailed routing, seconds
+set droute_time_limit 3000
+
+# finishing
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

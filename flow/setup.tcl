@@ -4,10 +4,25 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set flow_dir $::env(FLOW_DIR)
 set sram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
-# libraries, slow corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master $sram_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+# libraries: the slow corner up to placement, the slow and the fast corner from the clock tree on
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    lassign [dict get $corner_views $corner] cells sram
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cells.lib
+    foreach master $sram_masters {
+      read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram.lib
+    }
+  }
+} else {
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  foreach master $sram_masters {
+    read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  }
 }
 
 # design, from the netlist or from the previous stage
@@ -31,6 +46,29 @@ if {[info exists ::env(FLOW_FROM)]} {
 
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
+
+# with both corners, estimates follow the sign-off's extraction, which reads wire capacitance 12% over the rules
+# at the slow corner and 12% under them at the fast one, and 20 ohms for each via cut
+if {[info exists corners]} {
+  set corner_capacitance {slow 1.12 fast 0.88}
+  set via_resistance 0.020
+  set rc_file [open $platform/setRC.tcl]
+  set rc_lines [split [read $rc_file] \n]
+  close $rc_file
+  foreach corner $corners {
+    set scale [dict get $corner_capacitance $corner]
+    foreach line $rc_lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+      } elseif {[regexp {^set_wire_rc (-\S+) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+        set_wire_rc -corner $corner $kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+      }
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc -corner $corner -via $via -resistance $via_resistance
+    }
+  }
+}
 
 # cells that repair may not add
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}

@@ -338,10 +338,11 @@ foreach bterm [$block getBTerms] {
   set registers {}
   set net [$bterm getNet]
   if {[$bterm getIoType] eq "OUTPUT"} {
+    # hold repair after the clock tree puts delay cells between a record register and its pin
     for {set depth 0} {$depth < 8} {incr depth} {
       set driver ""
       foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-      if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)} [[$driver getMaster] getName]]} break
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} break
       set net [[$driver findITerm A] getNet]
     }
     if {$driver ne "" && [[$driver getMaster] getName] in $scan_masters} { lappend registers $driver }
