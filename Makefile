@@ -13,11 +13,11 @@ FLOW_SDC := constraints/$(TOP).flow.sdc
 FLOW_SCRIPTS := flow/setup.tcl flow/settings.tcl
 PLACED_DEF := $(FLOW_DIR)/06_detail_place.def
 PLACED_NETLIST := $(FLOW_DIR)/06_detail_place.v
-EQCHECK_DIR ?= $(BUILD)/eqcheck
+EQUIV_DIR ?= $(BUILD)/equivalence
 
 export PDK_ROOT FLOW_HOME
 
-.PHONY: synth floorplan place early check-floorplan test-check-floorplan eqcheck test-eqcheck check-place test-check-place picture ci clean
+.PHONY: synth floorplan place early check-floorplan test-check-floorplan equivalence test-equivalence check-place test-check-place picture ci clean
 
 # synthesis
 synth: $(NETLIST)
@@ -106,14 +106,14 @@ ci:
 	bash scripts/ci.sh
 
 # equivalence of the placed netlist with the RTL
-eqcheck: $(PLACED_NETLIST)
-	$(PROVE_EQUAL) $(EQCHECK_DIR)/placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(MAC_LANES) $(RTL)
+equivalence: $(PLACED_NETLIST)
+	$(PROVE_EQUAL) $(EQUIV_DIR)/placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(MAC_LANES) $(RTL)
 
 # the check must refuse the placed netlist with one gate changed
-test-eqcheck: $(PLACED_NETLIST)
-	@mkdir -p $(EQCHECK_DIR)
-	sh tests/cases/eqcheck_one_gate.sh $(PLACED_NETLIST) $(EQCHECK_DIR)/one_gate.v
-	$(PROVE_EQUAL) $(EQCHECK_DIR)/one_gate $(EQCHECK_DIR)/one_gate.v $(SYNTH_DIR)/stages $(MAC_LANES) $(RTL); \
+test-equivalence: $(PLACED_NETLIST)
+	@mkdir -p $(EQUIV_DIR)
+	sh tests/cases/equivalence_one_gate.sh $(PLACED_NETLIST) $(EQUIV_DIR)/one_gate.v
+	$(PROVE_EQUAL) $(EQUIV_DIR)/one_gate $(EQUIV_DIR)/one_gate.v $(SYNTH_DIR)/stages $(MAC_LANES) $(RTL); \
 	  test $$? -eq 1
 
 # clock tree, routing and the final views
@@ -179,10 +179,10 @@ test-check-final: $(FINAL_DEF)
 	grep "^FAIL  pins .*ev_data\[0\]:north" $(BUILD)/check_floorplan/final_broken.log
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQCHECK_DIR) $(BUILD)/signoff/$(TOP).early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/signoff/$(TOP).early
 
 # scan shift simulation of the placed netlist, four-state reset simulation of the RTL
-include tools/poppy.mk
+include tools/simulation.mk
 
 SCAN_SIM_DIR ?= $(BUILD)/scan_sim
 RESET_SIM_DIR ?= $(BUILD)/reset_sim

@@ -11,7 +11,7 @@ steps=(
   "test-check-place:make test-check-place"
   "check-floorplan:make check-floorplan"
   "test-check-floorplan:make test-check-floorplan"
-  "eqcheck:make eqcheck"
+  "equivalence:make equivalence"
   "scan-sim:make scan-sim"
   "reset-sim:make reset-sim"
   "early:make early"

@@ -1,5 +1,5 @@
 #!/bin/sh
-# tests/cases/eqcheck_one_gate.sh NETLIST OUT
+# tests/cases/equivalence_one_gate.sh NETLIST OUT
 # the first buffer or inverter that drives an output port (scan_out aside) changes into the other, so the
 # port is inverted at once; a gate deeper in the logic can take the check many minutes to refute
 set -eu
