@@ -450,6 +450,7 @@ module l2t_slice #(
   sram_64x64 u_param_sram0 (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .men(param_ring[0] | param_write[0] | param_read[0]),
     .wen(param_ring[0] ? ring_sram_we : param_write[0]),
     .ren(param_ring[0] ? ring_sram_re : param_read[0]),
@@ -462,6 +463,7 @@ module l2t_slice #(
   sram_64x64 u_param_sram1 (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .men(param_ring[1] | param_write[1] | param_read[1]),
     .wen(param_ring[1] ? ring_sram_we : param_write[1]),
     .ren(param_ring[1] ? ring_sram_re : param_read[1]),
@@ -479,6 +481,7 @@ module l2t_slice #(
   sram_256x32 u_weight_sram0 (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .men(weight_ring[0] | w_re[0]),
     .wen(weight_ring[0] & ring_sram_we),
     .ren(weight_ring[0] ? ring_sram_re : w_re[0]),
@@ -491,6 +494,7 @@ module l2t_slice #(
   sram_256x32 u_weight_sram1 (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .men(weight_ring[1] | w_re[1]),
     .wen(weight_ring[1] & ring_sram_we),
     .ren(weight_ring[1] ? ring_sram_re : w_re[1]),
@@ -503,6 +507,7 @@ module l2t_slice #(
   sram_256x32 u_weight_sram2 (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .men(weight_ring[2] | w_re[2]),
     .wen(weight_ring[2] & ring_sram_we),
     .ren(weight_ring[2] ? ring_sram_re : w_re[2]),
@@ -515,6 +520,7 @@ module l2t_slice #(
   sram_256x32 u_weight_sram3 (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .men(weight_ring[3] | w_re[3]),
     .wen(weight_ring[3] & ring_sram_we),
     .ren(weight_ring[3] ? ring_sram_re : w_re[3]),
@@ -527,6 +533,7 @@ module l2t_slice #(
   sram_256x32 u_bias_sram (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .men(bias_ring | b_re),
     .wen(bias_ring & ring_sram_we),
     .ren(bias_ring ? ring_sram_re : b_re),

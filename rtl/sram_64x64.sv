@@ -1,6 +1,7 @@
 module sram_64x64 (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -38,8 +39,8 @@ module sram_64x64 (
     .A_BIST_BM('0)
   );
 
-  // The contract gives the wrapper no reset, so read_done has none. It is
-  // defined after the first clock edge because every user holds men low in reset.
+  // read_done needs no reset: every user holds men low while in reset, so it is
+  // defined from the first clock edge on
   always_ff @(posedge clk) begin
     read_done <= macro_enable & ren;
   end
@@ -47,7 +48,7 @@ module sram_64x64 (
   clock_gate u_cg_dout (
     .clk(clk),
     .enable(read_done),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(dout_gclk)
   );
 

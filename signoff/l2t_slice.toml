@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/l2t_slice.v"
-def = "build/flow/06_detail_place.def"
+def = "build/flow/10_finish.def"
+gds = "build/flow/10_finish.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -41,3 +42,44 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by the flow after the first global placement"
+
+# the workload that gives the activity for power, with the ring clock at its signed-off period
+[power]
+workload = "test=workload +ring_ns=50"
+
+# resets in scan test, where test_mode bypasses the reset synchronizers
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "test_mode selects the reset ports directly in place of the synchronizers' outputs, so in scan test the tester drives the resets of both domains as static levels"
+
+# resets: asserted asynchronously, released through a reset_sync in each domain
+[[crossing]]
+scheme = "reset"
+modes = ["func", "ring"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "both resets assert asynchronously and release through two-flop reset synchronizers; the configuration reset is their OR, synchronized to core_clk"
+
+# the core's reset state as seen by the ring
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2"]
+reason = "the synchronized core reset is carried into the ring domain through a two-flop synchronizer, so that the ring refuses core commands while the core is in reset"
+
+# request and acknowledge of the ring commands
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req", "u_ring_bridge.ack"]
+reason = "four-phase handshake between the ring node and the ring bridge, each level through a two-flop synchronizer"
+
+# command and result words, held stable while the handshake level that qualifies them is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cmd_read", "u_ring_node.cmd_address", "u_ring_node.cmd_data"]
+reason = "the ring holds the command word from before it raises the request until the acknowledge returns; the bridge captures it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.result_data", "u_ring_bridge.result_rejected"]
+reason = "the bridge holds the result from before it raises the acknowledge until the request falls; the ring node captures it on the synchronized acknowledge"
