@@ -97,9 +97,10 @@ test-check-place: $(PLACED_DEF) flow/check_place.tcl tests/cases/flow_missing_po
 	  FLOW_FROM=$(FLOW_DIR)/06_detail_place.odb $(LAYOUT) flow/check_place.tcl > $(FLOW_DIR)/check_place_missing_port.log 2>&1
 	grep -E "$(SDC_COMPLAINTS)" $(FLOW_DIR)/check_place_missing_port.log | grep "ev_strobe"
 
-# layout picture of a DEF
+# layout picture of a DEF, RESOLUTION um per pixel
 picture:
-	$(PYTHON_EXE) scripts/layout_picture.py $(DEF) $(PNG) 1200
+	DEF=$(DEF) PNG=$(PNG) RESOLUTION=$(or $(RESOLUTION),2.0) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_image.tcl
 
 # continuous integration, also the project's test command
 ci:
@@ -154,8 +155,12 @@ $(FINAL_PNG): $(FINAL_DEF) scripts/layout_image.tcl
 	  > $(FLOW_DIR)/10_finish.png.log 2>&1 || { tail -20 $(FLOW_DIR)/10_finish.png.log; exit 1; }
 
 # sign-off of the routed layout, every check, and the timing checks alone between layouts
+# the project's own checks run after it, and only SIGNOFF PASS ends the target without an error
 signoff: $(FINAL_GDS) $(FINAL_PNG)
-	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+	@mkdir -p $(BUILD)/signoff
+	-timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log
+	$(MAKE) --no-print-directory check-final scan-sim reset-sim
+	tail -n 1 $(BUILD)/signoff/$(TOP).log | grep "^SIGNOFF PASS"
 
 slack: $(FINAL_GDS)
 	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff/slack

@@ -1,4 +1,4 @@
-# QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl, with DEF and PNG set
+# QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl, with DEF, PNG and RESOLUTION set
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
@@ -13,4 +13,7 @@ foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} 
 read_def $::env(DEF)
 
 # the display controls need the GUI, which an offscreen run has not, so the picture has the default view
-save_image -resolution 1.0 $::env(PNG)
+# um per pixel
+set resolution 1.0
+if {[info exists ::env(RESOLUTION)]} { set resolution $::env(RESOLUTION) }
+save_image -resolution $resolution $::env(PNG)
