@@ -183,6 +183,48 @@ test-check-final: $(FINAL_DEF)
 	grep "^FAIL  regfile" $(BUILD)/check_floorplan/final_broken.log
 	grep "^FAIL  pins .*ev_data\[0\]:north" $(BUILD)/check_floorplan/final_broken.log
 
+# hand-off views of the final layout
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_SDC := constraints/$(TOP).views.sdc
+FINAL_DB := $(FLOW_DIR)/10_finish.odb
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .pins .v _slow.spef _fast.spef .gds)
+
+.PHONY: views
+
+views: $(VIEWS)
+
+# one session for each corner, with that corner's libraries and parasitics alone
+define view
+	@mkdir -p $(VIEWS_DIR)
+	FLOW_DIR=$(FLOW_DIR) FLOW_FROM=$(FINAL_DB) FLOW_SDC=$(VIEWS_SDC) VIEW_CORNER=$(1) \
+	  VIEW_LIB=$(VIEWS_DIR)/$(TOP)_$(1).lib $(if $(2),VIEW_LEF=$(2)) \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
+endef
+
+$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef &: $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(VIEWS_SDC)
+	$(call view,slow,$(VIEWS_DIR)/$(TOP).lef)
+
+$(VIEWS_DIR)/$(TOP)_fast.lib: $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(VIEWS_SDC)
+	$(call view,fast)
+
+$(VIEWS_DIR)/$(TOP).pins: $(FINAL_DEF) scripts/pin_order.tcl
+	@mkdir -p $(VIEWS_DIR)
+	DEF=$< PINS=$@ openroad -no_splash -exit scripts/pin_order.tcl > $(VIEWS_DIR)/pins.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/pins.log; exit 1; }
+
+# the finish stage writes the netlist and the SPEF of each corner with the final DEF
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_DEF)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/10_finish.v $@
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DEF)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/10_finish.$*.spef $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/signoff/$(TOP).early
 

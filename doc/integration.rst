@@ -29,6 +29,36 @@ Views
 
 The Makefile builds every view from a clean checkout. The outline, the pin coordinates and the chain lengths come from the routed design, and their figures are recorded in the run records.
 
+Building the views
+~~~~~~~~~~~~~~~~~~
+
+``make views`` writes the views of the final layout into ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - view
+   * - ``l2t_slice.gds``
+     - GDS, copied from the final layout
+   * - ``l2t_slice.lef``
+     - abstract LEF
+   * - ``l2t_slice_slow.lib``
+     - Liberty at the slow corner
+   * - ``l2t_slice_fast.lib``
+     - Liberty at the fast corner
+   * - ``l2t_slice.v``
+     - netlist
+   * - ``l2t_slice_slow.spef``, ``l2t_slice_fast.spef``
+     - SPEF of each corner, the extracted capacitance scaled by 1.12 and 0.88
+   * - ``l2t_slice.pins``
+     - pin order file
+
+Each Liberty model is written in a session that loads only its own corner's cell and SRAM libraries and SPEF, because with both corners loaded the fast model would take the slow clock-to-output. The models are built from a constraint file of their own (``l2t_slice.views.sdc``), which puts both clocks on their routed trees, holds ``test_mode`` low and leaves ``scan_en`` free. It sets no driving cell, load, uncertainty or derate, so that the chip applies its own once. Setup, hold and clock-to-output are given against the clock at the slice's clock pin and so include the latency of the tree, which the models also give as insertion delay.
+
+In the abstract, TopMetal1 carries the supply pins and nothing else, and Metal1 to Metal5 are obstructed except where the signal pins meet the edge. The pin order file begins with a comment line, followed by one line for each of the 160 signal pins, with its edge, its position along the edge in um, its layer and its name. The edges follow each other west, north, east and south, and the pins of an edge are listed from south to north or from west to east.
+
 Placement and abutment
 ----------------------
 
@@ -68,7 +98,7 @@ The chip must deliver ``ring_clk`` to neighbouring slices with a skew smaller th
 Timing at the ports
 -------------------
 
-The budgets are external delays against the clock at the slice's clock pin. Skew between the clock at the slice and at the hit receiver, the merger or the neighbouring slice is the chip's to absorb.
+The budgets are external delays counted from the mean arrival of the clock at the slice's registers, which lies about 1.65 ns after the clock pin at the slow corner and 0.74 ns at the fast corner (run record signoff-frozen). The Liberty models of ``make views`` give the same paths against the clock pin, which is what the chip's timing uses. Skew between the clock at the slice and at the hit receiver, the merger or the neighbouring slice is the chip's to absorb.
 
 .. list-table::
    :header-rows: 1
