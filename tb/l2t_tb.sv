@@ -44,6 +44,9 @@ module l2t_tb;
   logic ring_in;
   logic ring_out;
   logic [8:0] scan_out;
+  logic test_mode;
+
+  initial test_mode = 0;
 
   l2t_slice dut (
     .core_clk(core_clk),
@@ -61,7 +64,7 @@ module l2t_tb;
     .ring_in(ring_in),
     .ring_out(ring_out),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(9'd0),
     .scan_out(scan_out)
   );
@@ -1360,6 +1363,28 @@ module l2t_tb;
     check_counters("ring reset");
   endtask
 
+  // test mode while stopped: the core is out of reset, the SRAMs ignore writes
+  task automatic test_mode_case();
+    logic [31:0] value;
+
+    @(negedge core_clk);
+    test_mode = 1;
+    repeat (4) @(negedge ring_clk);
+    reg_check(ID, 32'(lanes), "ID in test mode");
+    reg_check(THRESHOLD, config_threshold, "THRESHOLD in test mode");
+
+    // a write that the disabled SRAM ignores may end done or rejected, so only the reply is checked
+    ring_expect(WRITE, 16'h1400 + 16'd48, ~model.bias_sram[48], 8, -1, value);
+    ring_expect(WRITE, 16'h1000 + 16'(2 * 256 + 77), ~model.weight_sram[2][77], 8, -1, value);
+
+    @(negedge core_clk);
+    test_mode = 0;
+    repeat (4) @(negedge ring_clk);
+    reg_check(16'h1400 + 16'd48, model.bias_sram[48], "bias SRAM after a write in test mode");
+    reg_check(16'h1000 + 16'(2 * 256 + 77), model.weight_sram[2][77],
+              "weight SRAM after a write in test mode");
+  endtask
+
   // every SRAM and register through the ring, rejects, stop and restart
   task automatic run_ring();
     event_beats_t beats;
@@ -1450,6 +1475,7 @@ module l2t_tb;
     foreach (words[n]) reg_check(16'h1400 + 16'(words[n]), model.bias_sram[words[n]], "bias SRAM");
 
     configure_random(9, 11);
+    test_mode_case();
     reg_write(CONTROL, 32'd0);
 
     // rejects while running
