@@ -226,7 +226,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	cp $< $@
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/signoff/$(TOP).early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/views $(BUILD)/signoff/$(TOP).early
 
 # scan shift simulation of the placed netlist, four-state reset simulation of the RTL
 include tools/simulation.mk

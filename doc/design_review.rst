@@ -32,7 +32,7 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
      - serious
      - Seed selection, the seed read and the window comparisons run ahead of the loop. The loop holds only the candidate mask, the selection and the used-flag update, with a register inside the selection tree. A pre-selected seed that a step in flight has claimed at a layer change is dropped and its slot stays empty.
      - run record placement-lanes4 (the loop's worst path at +0.98 ns, placed, slow corner), and ``+test=matching`` for a layer change whose pre-selected seed was just claimed, in both seed orders
-     - passes at placement; routed timing not yet measured
+     - passes: +0.98 ns placed; the whole routed design meets setup with +0.41 ns at the slow corner (run record signoff-frozen)
    * - R4
      - At N = 8, events of one beat every four cycles sent every 576 cycles start 32 cycles after the previous end. The first plan's start rule of 96 cycles rejected every one of them, although it allowed idle cycles.
      - moderate
