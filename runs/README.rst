@@ -47,3 +47,19 @@ One row for each run that decided something. Slacks are in ns at the slow corner
      - 
      - 
      - bench 9 of 9 runs pass; mutants 20 of 30
+   * - first full pass (first-full-pass)
+     - sign-off, FAIL (4 checks)
+     - +0.694
+     - 0
+     - +0.077 (fast)
+     - 1 track
+     - 0
+     - 1.061 mm2 cells, 48.2%
+   * - frozen RTL (signoff-frozen)
+     - sign-off, PASS
+     - +0.411
+     - 0
+     - +0.096 (fast)
+     - 8 tracks over reduced capacity
+     - 0
+     - 1.072 mm2 cells, 48.6%
