@@ -17,7 +17,7 @@ EQUIV_DIR ?= $(BUILD)/equivalence
 
 export PDK_ROOT FLOW_HOME
 
-.PHONY: synth floorplan place early check-floorplan test-check-floorplan equivalence test-equivalence check-place test-check-place picture ci clean
+.PHONY: synth check-reset-paths test-check-reset-paths floorplan place early check-floorplan test-check-floorplan equivalence test-equivalence check-place test-check-place picture ci clean
 
 # synthesis
 synth: $(NETLIST)
@@ -26,6 +26,17 @@ $(NETLIST): $(RTL) $(FLOW_SDC) tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) $(SYNTH_DIR) $(FLOW_SDC) $(MAC_LANES) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# flops with an asynchronous reset may not drive SRAM inputs or the configuration register writes
+check-reset-paths: $(NETLIST)
+	NETLIST=$(NETLIST) openroad -no_splash -exit scripts/check_reset_paths.tcl
+
+# the check must refuse an SRAM enable from a flop with an asynchronous reset
+test-check-reset-paths: tests/cases/check_reset_paths_bad_flop.v
+	@mkdir -p $(BUILD)/check_reset_paths
+	! NETLIST=$< openroad -no_splash -exit scripts/check_reset_paths.tcl > $(BUILD)/check_reset_paths/bad_flop.log 2>&1
+	grep "^async  u_collector.enable_q\$$_DFF_PN0_ (RESET_B) reaches u_sram.u_macro/A_MEN$$" $(BUILD)/check_reset_paths/bad_flop.log
+	grep "^FAIL reset_paths 1 flip-flops with an asynchronous reset, 0 ports and 0 other startpoints" $(BUILD)/check_reset_paths/bad_flop.log
 
 # layout stages, each from the database of the one before
 define stage
