@@ -24,7 +24,7 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
    * - R2
      - A core reset with a ring write pending. The ring kept its request high and the core executed the write two cycles after its reset ended. A read with its acknowledge in flight returned the cleared holding register as good data.
      - serious
-     - The core's reset state is synchronized into the ring domain. While it is asserted the ring refuses core commands, ends a pending one as failed and lowers its request. The core reset lasts at least three ``ring_clk`` periods, and the data of the crossing is not reset.
+     - Every core reset raises a notice in the bridge that the ring must answer before the core takes a command again. The ring refuses core commands meanwhile, ends a pending one as failed and lowers its request. The bridge's acknowledge outlives the reset, so a write that took effect is reported done (R14), and the data of the crossing is not reset.
      - ``+test=core_reset``: 28 core resets swept across the ring handshake (write pending, read acknowledge in flight), each followed by an event beat and a ring frame in the first cycle accepted after the reset
      - passes
    * - R3

@@ -133,7 +133,7 @@ Clocks and resets
 
 ``core_clk`` (133 MHz) and ``ring_clk`` (20 MHz) are asynchronous, and ``ring_clk`` may be stopped in functional use. Both reset inputs assert asynchronously and are released through synchronizers inside the slice, so the chip needs no reset timing of its own beyond the rules below.
 
-- The core reset must be held for at least three ``ring_clk`` periods while ``ring_clk`` runs (interface document, section Resets).
+- The core reset must be held for at least one ``core_clk`` period (interface document, section Resets). After it, the ring refuses core commands with reply 0xA for up to ten ``ring_clk`` periods, and the master sends a refused command again.
 - The ring resets of all four slices must be asserted together, and the master must send no frame while they are asserted, because a slice whose ring is reset in mid-frame passes the cut head of the frame to the slice above.
 - A reset of one domain alone must not overlap the other reset, because any overlap of the two clears the configuration.
 - ``scan_en`` and ``test_mode`` are held low in functional use.
@@ -142,7 +142,7 @@ Power-on
 ~~~~~~~~
 
 1. Bring up the supplies, start both clocks and hold ``scan_en`` and ``test_mode`` low.
-2. Assert ``core_rst_n`` and ``ring_rst_n`` together for at least three ``ring_clk`` periods, then release them. ``stop`` is now set and every configuration register holds its reset value.
+2. Assert ``core_rst_n`` and ``ring_rst_n`` together for at least one ``ring_clk`` period, then release them. ``stop`` is now set and every configuration register holds its reset value.
 3. Through the ring, write ``THRESHOLD``, ``WINDOW``, ``SEED_ORDER`` and ``NETWORK``, the four weight SRAMs and words 0 to 48 of the bias SRAM. Follow each command with status frames until its state is done, and send a rejected or failed command again. Reading ``ID`` confirms the number of lanes.
 4. Write ``CONTROL`` with ``stop`` clear. Events are accepted from the next start marker on.
 

@@ -285,7 +285,7 @@ A slice finds a frame when its start bit reaches the end of the window. If hop i
      - a command is pending
      - 0x9 busy, command not taken
    * - write or read
-     - the core is in reset
+     - the core is in reset, or the ring has not yet answered its reset notice
      - 0xA core in reset, command not taken
    * - status
      -
@@ -311,7 +311,7 @@ A taken command is carried to the core domain by a request and acknowledge hands
    * - 3
      - rejected by the core (section Access rules); nothing was changed
    * - 4
-     - failed: the core was reset while the command was pending. The command may or may not have taken effect, and the read-back register is unchanged
+     - failed: the core was reset while the command was pending, before the command took effect. Nothing was changed, and the read-back register is unchanged
 
 The master sends a command frame, then status frames until the state is no longer pending. A command is pending for at most 4 ``ring_clk`` cycles plus 12 ``core_clk`` cycles after its frame has passed the slice.
 
@@ -455,9 +455,9 @@ Concurrent requests
    * - a ring ``clear`` and a counter increment in the same cycle
      - the counter is cleared; the increment is lost
    * - a ring command while the core is in reset
-     - refused with reply 0xA; a command pending when the core reset asserts ends as failed (state 4)
-   * - a core reset during a read whose acknowledge is in flight
-     - the read ends as failed unless the ring had recorded it done before the reset asserted; a done read always returns the data read
+     - refused with reply 0xA, until at most ten ``ring_clk`` periods after the reset ends
+   * - a core reset while a command is pending
+     - a write that took effect before the reset reached the bridge ends as done, any other command as failed (state 4) without effect; a done read always returns the data read
    * - a ring command during a ring reset
      - lost: the ring reset clears the window, so the core never sees a half-received command
    * - two cluster writes in one step to the register file
@@ -481,10 +481,10 @@ Both resets assert asynchronously and release through a two-flip-flop synchroniz
    * - reset
      - effect
    * - core reset alone
-     - Clears all event state: the receiver, the search pipes, the collector, the register file, matching, sorting, the network and the record. A record in progress stops at once (``rec_valid`` falls) and must be discarded by the merger, since it lacks ``rec_end``. No record is sent for events in flight. The status counters clear. ``CONTROL``, the config registers and the SRAM contents are kept, so processing resumes with the same setup. The ring refuses core commands while the core is in reset and ends a pending command as failed.
+     - Clears all event state: the receiver, the search pipes, the collector, the register file, matching, sorting, the network and the record. A record in progress stops at once (``rec_valid`` falls) and must be discarded by the merger, since it lacks ``rec_end``. No record is sent for events in flight. The status counters clear. ``CONTROL``, the config registers and the SRAM contents are kept, so processing resumes with the same setup. The ring refuses core commands while the core is in reset and for a few ``ring_clk`` periods after it, and ends a pending command as done if it took effect, otherwise as failed.
    * - ring reset alone
      - Clears the frame window, the pending request and the command state. The core keeps running. A command already taken by the core completes in the core; its outcome is not reported.
    * - both together
      - Everything above, and ``CONTROL`` and the config registers take their reset values.
 
-The core reset must be asserted for at least three ``ring_clk`` periods while the ring clock runs, so that the ring sees it.
+The core reset must be asserted for at least one ``core_clk`` period. The ring clock need not run during it, and a reset of any such length is seen by the ring.

@@ -279,7 +279,7 @@ In ring mode every path between the two domains is bounded with ``set_max_delay 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
 
-Three ``reset_sync`` instances assert asynchronously and release after two edges of their clock:
+Three ``reset_sync`` instances assert asynchronously and release after two edges of their clock, and a fourth is synchronous on both edges:
 
 .. list-table::
    :header-rows: 1
@@ -301,8 +301,19 @@ Three ``reset_sync`` instances assert asynchronously and release after two edges
      - ``ring_rst_n``
      - ``ring_clk``
      - frame window, request, command state
+   * - ``u_memory_reset_sync``
+     - output of ``u_core_reset_sync``
+     - ``core_clk``
+     - as a synchronous reset: the flip-flops that drive SRAM inputs or configuration writes, and the sequence of the bridge
 
-The configuration reset is therefore asserted only when both resets are asserted together, as at power-on. Recovery and removal are timed in each domain from the synchronizer output. ``test_mode`` bypasses all three synchronizers, so the reset ports drive the flip-flop resets directly during test.
+The configuration reset is therefore asserted only when both resets are asserted together, as at power-on. Recovery and removal are timed in each domain from the synchronizer output. ``test_mode`` bypasses all four synchronizers, so the reset ports drive the flip-flop resets directly during test.
+
+SRAM inputs and configuration writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flip-flop with an asynchronous reset changes its output when the core reset asserts, at any point of the clock cycle. If it drove an SRAM input, the input could change inside the macro's setup or hold window while the macro is enabled, which can open a wrong word line, disturb stored words or write a wrong address. The same holds for the enable of the configuration clock gate. No flip-flop with an asynchronous reset may therefore lie in the combinational fan-in of an SRAM input (other than its clock) or of the configuration registers' clock gate and data inputs. These flip-flops reset synchronously on ``u_memory_reset_sync``, which sees every core reset, because the output of ``u_core_reset_sync`` stays low for at least two edges. The address and data registers of the collector's parameter writes have no reset, since ``par_we`` qualifies them. ``make check-reset-paths`` checks the rule on the synthesized netlist.
+
+When the core reset asserts, these flip-flops therefore change only just after a ``core_clk`` edge. At the first edge each takes either its next value or the one that the reset brings, so every SRAM access in the following cycle is complete and stable. A read of any address is harmless. A ring write takes its address and data from the command register, which has no reset, so it is either executed as commanded or not at all, and the acknowledge tells the ring which (section Core reset alone). A parameter-SRAM write of the event in flight either completes or repeats the previous write, and the parameter SRAMs hold only event data. Two edges later the memory reset holds every SRAM enable and write low.
 
 Scan and modes
 ~~~~~~~~~~~~~~
@@ -349,7 +360,7 @@ A core reset clears the event path at once, in whatever state it is. An event in
 
 If the reset arrives in mid-event, the sender may go on with the remaining beats of that event. They arrive without a start marker and are ignored, and they set ``ERROR_FLAGS.framing`` in the freshly cleared status. A sender that resets the slice with the stream should expect this flag.
 
-The ring sees the core reset through its synchronizer. From then on it refuses core commands with reply 0xA, ends a pending command as failed (state 4) and lowers its request. This takes up to three ``ring_clk`` periods, which is why the core reset must last at least that long while ``ring_clk`` runs. A shorter pulse could leave the request high when the core leaves reset, and the core would then execute a command that the ring has reported as failed. The only SRAM access that can be in progress is a ring command executed while the slice is stopped. A failed write may have changed the word, so the master writes it again.
+Every core reset, however short, leaves a pending mark in the bridge, which raises ``reset_notice`` to the ring. The bridge takes no new request while the mark or the notice stands. The ring sees the notice through its synchronizer, refuses core commands with reply 0xA from then on, and judges a pending command one ``ring_clk`` cycle later, when an acknowledge raised before the notice has also arrived. The bridge keeps its acknowledge through the core reset, and raises it in the very cycle in which a write takes effect. A pending command with its acknowledge up is therefore recorded as done (or rejected), and one without it ends as failed (state 4) and had no effect. The ring then lowers its request and raises ``reset_seen``. Once the core reset has ended and the request is low, the bridge clears the notice, and the ring lowers ``reset_seen`` and takes commands again, at most ten ``ring_clk`` periods after the reset ends. A new notice is raised only after ``reset_seen`` has been seen low, so a high ``reset_seen`` always answers the notice that is up. The core reset must be asserted for at least one ``core_clk`` period, and the ring clock need not run during it. Event processing does not wait for the ring.
 
 The first beat accepted after the reset is the one sampled at edge 2. If it carries a start marker and ``stop`` is clear, the event is accepted, and no spacing rule applies to it because no end marker has been accepted since the reset.
 
@@ -365,7 +376,7 @@ The first frame bit accepted after the reset is the one sampled at edge 2. A com
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
-When both resets are asserted together the configuration reset is asserted as well, and ``CONTROL`` and the config registers take their reset values. ``stop`` is then set, so every start marker after the reset is refused until the master clears it. The SRAM contents are not cleared, and after power-up they hold no valid data. The configuration reset starts at any overlap of the two resets, however short, so a reset of one domain alone must not overlap the other at all. An overlap shorter than a ``core_clk`` period may clear the config registers only in part.
+When both resets are asserted together the configuration reset is asserted as well, and ``CONTROL`` and the config registers take their reset values. The bridge's acknowledge and reset notice start over, and the ring takes its first core command once it has answered the notice of this reset. ``stop`` is then set, so every start marker after the reset is refused until the master clears it. The SRAM contents are not cleared, and after power-up they hold no valid data. The configuration reset starts at any overlap of the two resets, however short, so a reset of one domain alone must not overlap the other at all. An overlap shorter than a ``core_clk`` period may clear the config registers only in part.
 
 Stop
 ~~~~

@@ -1,6 +1,7 @@
 module cluster_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        mem_rst_n,
   input  logic        scan_en,
   input  logic        beat_valid,
   input  logic [7:0]  beat_index,
@@ -131,6 +132,7 @@ module cluster_engine (
   collector u_collector (
     .clk(clk),
     .rst_n(rst_n),
+    .mem_rst_n(mem_rst_n),
     .scan_en(scan_en),
     .evt_start(evt_start),
     .evt_abort(evt_abort),

@@ -1,6 +1,7 @@
 module collector (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   mem_rst_n,
   input  logic                   scan_en,
   input  logic                   evt_start,
   input  logic                   evt_abort,
@@ -150,10 +151,17 @@ module collector (
     if (!rst_n) begin
       rf_wr0_en <= 1'b0;
       rf_wr1_en <= 1'b0;
-      par_we <= 1'b0;
     end else begin
       rf_wr0_en <= calo_head_valid & ~clear;
       rf_wr1_en <= chamber_head_valid & ~clear;
+    end
+  end
+
+  // SRAM inputs reset synchronously, see the specification on resets
+  always_ff @(posedge clk) begin
+    if (!mem_rst_n) begin
+      par_we <= 1'b0;
+    end else begin
       par_we <= write_cycle;
     end
   end
@@ -171,20 +179,20 @@ module collector (
       rf_wr0_entry <= 32'd0;
       rf_wr1_index <= 5'd0;
       rf_wr1_entry <= 32'd0;
-      par_wbank <= 1'b0;
-      par_waddr <= 6'd0;
-      par_din <= 64'd0;
-      par_bm <= 64'd0;
     end else begin
       rf_wr0_index <= calo_head[39:35];
       rf_wr0_entry <= {1'b1, 1'b0, bank, word, 1'b0, calo_head[34:33], calo_head[23:12], calo_head[32:28], calo_head[27:24]};
       rf_wr1_index <= chamber_head[39:35];
       rf_wr1_entry <= {1'b1, 1'b0, bank, word, 1'b1, chamber_head[34:33], chamber_head[23:12], chamber_head[32:28], chamber_head[27:24]};
-      par_wbank <= bank;
-      par_waddr <= {1'b0, word};
-      par_din <= {8'd0, chamber_head[3:0], chamber_ring, chamber_head[11:4], 8'd0, calo_head[3:0], calo_ring, calo_head[11:4]};
-      par_bm <= {{32{chamber_head_valid}}, {32{calo_head_valid}}};
     end
+  end
+
+  // parameter word, no reset since par_we qualifies it
+  always_ff @(posedge output_gclk) begin
+    par_wbank <= bank;
+    par_waddr <= {1'b0, word};
+    par_din <= {8'd0, chamber_head[3:0], chamber_ring, chamber_head[11:4], 8'd0, calo_head[3:0], calo_ring, calo_head[11:4]};
+    par_bm <= {{32{chamber_head_valid}}, {32{calo_head_valid}}};
   end
 
   assign pending = calo_head_valid | chamber_head_valid | rf_wr0_en | rf_wr1_en;

@@ -30,6 +30,9 @@ module l2t_slice #(
 
   // interconnect
   logic        rst_n;
+  logic        mem_rst_n;
+  logic        reset_notice;
+  logic        reset_seen;
   logic        ring_rst_sync_n;
   logic        cfg_rst_n;
   logic        both_rst_n;
@@ -146,6 +149,17 @@ module l2t_slice #(
     .rst_n_out(rst_n)
   );
 
+  // Flops that drive SRAM inputs or configuration writes take this copy, synchronized on assertion
+  // too, so that a core reset never moves an SRAM input between clock edges.
+  reset_sync #(
+    .ASYNC_ASSERT(1'b0)
+  ) u_memory_reset_sync (
+    .clk(core_clk),
+    .rst_n_in(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(mem_rst_n)
+  );
+
   // the configuration clears only when both resets are asserted together
   assign both_rst_n = core_rst_n | ring_rst_n;
 
@@ -189,7 +203,8 @@ module l2t_slice #(
   ring_node u_ring_node (
     .clk(ring_clk),
     .rst_n(ring_rst_sync_n),
-    .core_rst_n(rst_n),
+    .reset_notice(reset_notice),
+    .reset_seen(reset_seen),
     .scan_en(scan_en),
     .ring_in(ring_in),
     .ring_out(ring_out),
@@ -204,8 +219,11 @@ module l2t_slice #(
 
   ring_bridge u_ring_bridge (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .mem_rst_n(mem_rst_n),
+    .cfg_rst_n(cfg_rst_n),
     .scan_en(scan_en),
+    .reset_notice(reset_notice),
+    .reset_seen(reset_seen),
     .req(ring_req),
     .cmd_read(ring_cmd_read),
     .cmd_address(ring_cmd_address),
@@ -266,6 +284,7 @@ module l2t_slice #(
   cluster_engine u_cluster_engine (
     .clk(core_clk),
     .rst_n(rst_n),
+    .mem_rst_n(mem_rst_n),
     .scan_en(scan_en),
     .beat_valid(beat_valid),
     .beat_index(beat_index),
@@ -355,6 +374,7 @@ module l2t_slice #(
   object_builder u_object_builder (
     .clk(core_clk),
     .rst_n(rst_n),
+    .mem_rst_n(mem_rst_n),
     .obj_valid(match_obj_valid),
     .obj_seed_index(match_obj_seed_index),
     .obj_seed_layer(match_obj_seed_layer),
@@ -394,6 +414,7 @@ module l2t_slice #(
   ) u_network (
     .clk(core_clk),
     .rst_n(rst_n),
+    .mem_rst_n(mem_rst_n),
     .scan_en(scan_en),
     .load(load),
     .obj_data(obj_data),

@@ -3,6 +3,7 @@ module network #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                mem_rst_n,
   input  logic                scan_en,
   input  logic                load,
   input  logic [511:0]        obj_data,
@@ -159,8 +160,9 @@ module network #(
     weight_srams = lanes << (32'(index >> 8) * SRAMS_PER_CYCLE);
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // SRAM inputs reset synchronously, see the specification on resets
+  always_ff @(posedge clk) begin
+    if (!mem_rst_n) begin
       read_count <= '0;
       w_re <= '0;
     end else if (load) begin
@@ -234,8 +236,8 @@ module network #(
   assign bias_read = bias_group && phase >= 6'(LANES) && phase < 6'(LANES + LANES / 2);
   assign output_word_read = (first_group && phase == 6'(LANES + LANES / 2)) || (last_group && phase == 6'(LANES));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!mem_rst_n) begin
       b_re <= 1'b0;
       b_addr <= '0;
     end else begin

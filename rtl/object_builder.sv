@@ -1,6 +1,7 @@
 module object_builder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        mem_rst_n,
   input  logic        obj_valid,
   input  logic [4:0]  obj_seed_index,
   input  logic [1:0]  obj_seed_layer,
@@ -104,8 +105,8 @@ module object_builder (
   end
 
   // parameter reads, em word then hadronic word
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!mem_rst_n) begin
       par_re <= 1'b0;
       par_rbank <= 1'b0;
       par_raddr <= '0;

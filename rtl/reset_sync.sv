@@ -1,4 +1,6 @@
-module reset_sync (
+module reset_sync #(
+  parameter bit ASYNC_ASSERT = 1'b1
+) (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
@@ -8,12 +10,19 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
+  if (ASYNC_ASSERT) begin : g_async_assert
+    always_ff @(posedge clk or negedge rst_n_in) begin
+      if (!rst_n_in) begin
+        stage1 <= 1'b0;
+        stage2 <= 1'b0;
+      end else begin
+        stage1 <= 1'b1;
+        stage2 <= stage1;
+      end
+    end
+  end else begin : g_sync_assert
+    always_ff @(posedge clk) begin
+      stage1 <= rst_n_in;
       stage2 <= stage1;
     end
   end

@@ -1,7 +1,10 @@
 module ring_bridge (
   input  logic            clk,
-  input  logic            rst_n,
+  input  logic            mem_rst_n,
+  input  logic            cfg_rst_n,
   input  logic            scan_en,
+  output logic            reset_notice,
+  input  logic            reset_seen,
   input  logic            req,
   input  logic            cmd_read,
   input  logic [15:0]     cmd_address,
@@ -63,25 +66,61 @@ module ring_bridge (
   logic [31:0] sram_rdata;
   logic        result_gclk;
   logic        decided;
+  logic        reset_seen_sync;
+  logic        seen_low;
+  logic        reset_pending;
+  logic        write_effect;
 
-  // request crossing
+  // Both crossings keep their state through a core reset, so that the request and the
+  // ring's reset acknowledge are never seen to change when they have not.
   sync_2ff u_sync_request (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(cfg_rst_n),
     .d(req),
     .q(req_sync)
   );
 
+  sync_2ff u_sync_reset_seen (
+    .clk(clk),
+    .rst_n(cfg_rst_n),
+    .d(reset_seen),
+    .q(reset_seen_sync)
+  );
+
+  // A core reset leaves a pending mark, and the notice then tells the ring, which fails its
+  // pending command, drops the request and acknowledges. New commands wait for the
+  // notice to clear. The notice rises only once the acknowledge of the previous notice has
+  // been seen low, so a high acknowledge always answers the notice that is up.
+  always_ff @(posedge clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      reset_pending <= 1'b1;
+      reset_notice <= 1'b0;
+      seen_low <= 1'b0;
+    end else begin
+      reset_pending <= ~mem_rst_n | (reset_pending & ~reset_notice);
+      if (!reset_notice) begin
+        reset_notice <= reset_pending & seen_low;
+      end else if (!reset_pending & reset_seen_sync & ~req_sync) begin
+        reset_notice <= 1'b0;
+      end
+      if (reset_notice & ~reset_pending & reset_seen_sync & ~req_sync) begin
+        seen_low <= 1'b0;
+      end else if (!reset_seen_sync) begin
+        seen_low <= 1'b1;
+      end
+    end
+  end
+
   // request edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!mem_rst_n) begin
       req_previous <= 1'b1;
     end else begin
       req_previous <= req_sync;
     end
   end
 
-  assign start = req_sync & ~req_previous & (state == IDLE);
+  assign start = req_sync & ~req_previous & (state == IDLE) & ~reset_notice & ~reset_pending;
 
   // command capture
   clock_gate u_cg_command (
@@ -172,12 +211,11 @@ module ring_bridge (
   assign reg_wdata = command_data;
   assign ring_sram_wdata = command_data;
 
-  // sequence
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // sequence, reset synchronously because it drives SRAM inputs and configuration writes
+  always_ff @(posedge clk) begin
+    if (!mem_rst_n) begin
       state <= IDLE;
       read_wait <= 2'd0;
-      ack <= 1'b0;
       reg_write <= 1'b0;
       reject_pulse <= 1'b0;
       ring_sram_we <= 1'b0;
@@ -196,7 +234,13 @@ module ring_bridge (
             state <= DECIDE;
           end
         end
+        // The SRAM address loads whatever the decision, so that only the single-bit enables
+        // depend on reject, whose inputs a core reset changes at any time.
         DECIDE: begin
+          ring_sram_sel <= sram_sel;
+          ring_sram_addr <= is_param ? {2'b00, command_address[6:1]} : command_address[7:0];
+          ring_sram_half <= command_address[0];
+          read_wait <= 2'd0;
           if (reject) begin
             reject_pulse <= 1'b1;
             state <= REPLY;
@@ -204,12 +248,8 @@ module ring_bridge (
             reg_write <= ~command_read;
             state <= REPLY;
           end else begin
-            ring_sram_sel <= sram_sel;
-            ring_sram_addr <= is_param ? {2'b00, command_address[6:1]} : command_address[7:0];
-            ring_sram_half <= command_address[0];
             ring_sram_we <= ~command_read;
             ring_sram_re <= command_read;
-            read_wait <= 2'd0;
             state <= command_read ? SRAM_READ : REPLY;
           end
         end
@@ -219,18 +259,28 @@ module ring_bridge (
             state <= REPLY;
           end
         end
-        // the reply register settles for a cycle before the acknowledge rises
         REPLY: begin
-          ack <= req_sync;
           state <= HOLD;
         end
         default: begin
           if (!req_sync) begin
-            ack <= 1'b0;
             state <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // The acknowledge rises in the cycle in which a write takes effect, or after the reply
+  // register has settled, and it outlives a core reset. The ring then reports a write that
+  // took effect as done, however close the reset came.
+  assign write_effect = reg_write | ring_sram_we;
+
+  always_ff @(posedge clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      ack <= 1'b0;
+    end else begin
+      ack <= req_sync & (ack | write_effect | (state == REPLY));
     end
   end
 

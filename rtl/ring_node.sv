@@ -1,7 +1,8 @@
 module ring_node (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_rst_n,
+  input  logic        reset_notice,
+  output logic        reset_seen,
   input  logic        scan_en,
   input  logic        ring_in,
   output logic        ring_out,
@@ -47,6 +48,9 @@ module ring_node (
 
   logic        ack_sync;
   logic        core_ready;
+  logic        notice_sync;
+  logic        notice_delay;
+  logic        settled;
   logic        handshake_busy;
   logic        take;
   logic        record;
@@ -72,13 +76,27 @@ module ring_node (
     .q(ack_sync)
   );
 
-  // core reset state crossing
-  sync_2ff u_sync_core_reset (
+  // core reset notice crossing
+  sync_2ff u_sync_reset_notice (
     .clk(clk),
     .rst_n(rst_n),
-    .d(core_rst_n),
-    .q(core_ready)
+    .d(reset_notice),
+    .q(notice_sync)
   );
+
+  assign core_ready = ~notice_sync;
+
+  // An acknowledge raised before the notice can reach this side one cycle after it, so a
+  // pending command is judged one cycle after the notice is seen.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      notice_delay <= 1'b0;
+    end else begin
+      notice_delay <= notice_sync;
+    end
+  end
+
+  assign settled = notice_sync & notice_delay;
 
   assign handshake_busy = req | ack_sync | (command_state == STATE_PENDING);
 
@@ -166,21 +184,29 @@ module ring_node (
   end
 
   // command state
-  assign record = (command_state == STATE_PENDING) & ack_sync & core_ready;
+  // The core keeps its acknowledge through a reset, so a command pending at a core reset
+  // failed exactly when no acknowledge has come once the notice has settled.
+  assign record = (command_state == STATE_PENDING) & ack_sync & (core_ready | settled);
   assign record_read = record & cmd_read & ~result_rejected;
 
-  // a core reset wins over an acknowledge not yet recorded
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_state <= STATE_NONE;
-    end else if (!core_ready) begin
-      if (command_state == STATE_PENDING) begin
-        command_state <= STATE_FAILED;
-      end
+    end else if ((command_state == STATE_PENDING) & settled & ~ack_sync) begin
+      command_state <= STATE_FAILED;
     end else if (record) begin
       command_state <= result_rejected ? STATE_REJECTED : STATE_DONE;
     end else if (take) begin
       command_state <= STATE_PENDING;
+    end
+  end
+
+  // reset acknowledge, once no command is left pending
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b0;
+    end else begin
+      reset_seen <= settled & (command_state != STATE_PENDING) & ~req;
     end
   end
 

@@ -61,11 +61,11 @@ modes = ["func", "ring"]
 from = ["core_rst_n", "ring_rst_n"]
 reason = "both resets assert asynchronously and release through two-flop reset synchronizers; the configuration reset is their OR, synchronized to core_clk"
 
-# the core's reset state as seen by the ring
+# the core reset notice and the ring's answer
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.stage2"]
-reason = "the synchronized core reset is carried into the ring domain through a two-flop synchronizer, so that the ring refuses core commands while the core is in reset"
+scheme = "synchroniser"
+from = ["u_ring_bridge.reset_notice", "u_ring_node.reset_seen"]
+reason = "four-phase handshake: the bridge raises the notice after every core reset and clears it once the ring's answer is high; each level crosses through a two-flop synchronizer"
 
 # request and acknowledge of the ring commands
 [[crossing]]
