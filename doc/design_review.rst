@@ -3,6 +3,8 @@ Design review
 
 The plan of the slice was reviewed on the requirements and the first plan, before design work began, by reviewers who had no part in the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. The plan was then fixed, and the specification and the interface document state the fixed design. No requirement was eased.
 
+Findings R13 to R17 come from a second review of the plan, made by reading the plan and the requirements after the frozen RTL had been signed off. Each case was made a directed test or a check and run on the design. R14 and R16 failed and were fixed in the RTL. R13, R15 and R17 passed on the design as it stood, which was left unchanged, and the specification now states the rule that each relies on.
+
 Most covering tests are runs of the top-level testbench, named by their plusargs in ``design.json``. A test that does not exist yet is marked planned and counts as failing until it has run. "Passes" means that the test passed in the sign-off bench check of the commit that added the testbench.
 
 .. list-table::
@@ -24,7 +26,7 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
    * - R2
      - A core reset with a ring write pending. The ring kept its request high and the core executed the write two cycles after its reset ended. A read with its acknowledge in flight returned the cleared holding register as good data.
      - serious
-     - Every core reset raises a notice in the bridge that the ring must answer before the core takes a command again. The ring refuses core commands meanwhile, ends a pending one as failed and lowers its request. The bridge's acknowledge outlives the reset, so a write that took effect is reported done (R14), and the data of the crossing is not reset.
+     - Every core reset raises a notice in the bridge that the ring must answer before the core takes a command again. The ring refuses core commands meanwhile, ends a pending one as failed and lowers its request. The bridge's acknowledge outlives the reset, so a write that took effect is reported done (R16), and the data of the crossing is not reset.
      - ``+test=core_reset``: 28 core resets swept across the ring handshake (write pending, read acknowledge in flight), each followed by an event beat and a ring frame in the first cycle accepted after the reset
      - passes
    * - R3
@@ -87,3 +89,33 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
      - One output multiply-accumulate takes the N held activations during the first N cycles of the next group.
      - the first synthesis's cell count by unit, run record synthesis-lanes
      - done
+   * - R13
+     - EM towers of 100 at theta 0, 3, 6, 9, 12 and 15 of row 2 and hadronic towers at the same theta of row 3. If hadronic row 3 followed EM row 2 directly, four steps would bring three clusters each, and a queue writing one a step would hold eight and lose two of twelve kept clusters. The density bound covers one layer only.
+     - serious
+     - No change was needed. The calorimeter pipe leaves four empty steps (two rows) between the layers, so any three consecutive rows of its sequence hold at most six clusters, and the six-entry queue peaks at five across the change too (specification, section Candidate queues). The testbench now drives full rows on both sides of the change.
+     - ``+test=matching``: this pattern, EM rows 31 and 0 against hadronic row 3, and full rows 31 and 2 (EM) with 3 and 6 (hadronic); every kept cluster's parameter word checked, overflow 0, queue assertion armed
+     - passes
+   * - R14
+     - The network reads the weight SRAMs every cycle and the core reset falls just before a ``core_clk`` edge. Address and enable flip-flops with an asynchronous reset clear at once, so the SRAM inputs change inside the macro's setup window, which can disturb stored weights or, during a ring write, write a wrong word. Nothing reloads the weights after a core reset.
+     - serious
+     - Flip-flops that drive SRAM inputs or configuration writes reset synchronously from a copy of the core reset that is synchronized on assertion too, and the ring bridge loads its SRAM address whatever the access decision (specification, section SRAM inputs and configuration writes).
+     - ``make check-reset-paths`` on the synthesized netlist, in CI: it failed on the earlier RTL with 184 flip-flops reaching 330 of 536 target pins, and ``make test-check-reset-paths`` requires the failure on a bad netlist
+     - passes: 536 target pins, 267 startpoints, none with an asynchronous reset
+   * - R15
+     - Seed order EM, hadronic, chamber, no hadronic clusters, and chamber cluster C1 the chamber winner of EM cluster E1. If a pre-selected seed were dropped for having been claimed as a winner, C1 would seed an object only when weaker EM clusters far from it put enough steps between E1 and the chamber layer.
+     - moderate
+     - No change was needed. A pre-selected seed is dropped only when its used flag is set, and a chamber winner is never marked used, so C1 seeds in every case. The specification now says so in section Matching.
+     - ``+test=matching``: E1 with C1 alone (two objects), and with two weaker EM clusters far from C1 (four objects), counts derived by hand
+     - passes
+   * - R16
+     - A write that clears ``stop`` is pending when a core reset of 100 ns arrives with a 50 ns ring clock. The core left reset while the ring's request was still high, executed the write, and the ring reported it failed, so processing ran while the master believed the slice stopped.
+     - serious
+     - Every core reset leaves a mark in the bridge that raises a notice to the ring; the bridge takes no command until the ring has failed its pending command, dropped the request and answered. The bridge's acknowledge outlives the reset and rises in the cycle in which a write takes effect, so failed always means no effect. The three-ring-period rule for the core reset was dropped (interface document, section Resets).
+     - ``+test=core_reset``: 40 short core resets of 8 to 100 ns at ring clocks of 10 and 50 ns, at four offsets around the request, writing ``THRESHOLD`` and ``CONTROL``, each outcome checked against the register; 16 failed on the earlier RTL
+     - passes
+   * - R17
+     - An event with one object at theta 10 and phi 20. If empty places took the relative-angle step like valid objects, each would load theta -10 and phi 12, and fourteen network inputs would depend on where the leading object lies.
+     - moderate
+     - No change was needed. The relative angles apply only to objects in the list, and every component of an empty place is 0 (specification, section Ordering, now stated for angles too).
+     - ``+test=matching``: this event, with object 0 at theta 10 and phi 20, every component of places 1 to 7 zero, and the score equal to the model's
+     - passes

@@ -465,7 +465,7 @@ Concurrent requests
    * - equal energies in a local maximum, merge, seed or candidate selection
      - the tie rules of the specification (section Function) decide; no case is left open
    * - a seed pre-selected ahead of a layer change and claimed by the step in flight
-     - the seed is dropped and its step slot stays empty; the objects are exactly those of the specification's matching order
+     - the seed is dropped only if that step set its used flag, and its step slot stays empty; a chamber winner is never claimed, so it still seeds; the objects are exactly those of the specification's matching order
    * - two clusters in one step writing one parameter word
      - they write different halves with the bit mask
 

@@ -67,7 +67,7 @@ Matching builds at most 32 objects from the kept clusters. A cluster is unused u
 3. For each other layer M, the candidates are the clusters of layer M whose theta distance to the seed is at most the theta window of M and whose phi distance (the shorter way round) is at most the phi window of M (``WINDOW``). Calorimeter candidates must be unused; chamber candidates may be used or not. The winner of layer M is the candidate with the highest total, the lower rank on a tie. A calorimeter winner is claimed; a chamber winner is not.
 4. The seed and its winners form one object, and step 1 follows.
 
-Objects are numbered in the order in which they are formed. A chamber seed is claimed like any other seed, so a chamber cluster seeds at most once, although it may be the winner of several objects.
+Objects are numbered in the order in which they are formed. A chamber seed is claimed like any other seed, so a chamber cluster seeds at most once, although it may be the winner of several objects. A chamber winner stays unused, so it seeds an object of its own when its layer's turn comes, whatever other clusters the event holds.
 
 Object components
 ~~~~~~~~~~~~~~~~~
@@ -102,7 +102,7 @@ Ordering
 
 Objects are inserted one at a time, in the order in which they are formed, into a list ordered by component k (``NETWORK`` bits 6:4) in decreasing order, with theta and phi absolute. An object goes behind every object already in the list with an equal key. The list keeps its first eight objects.
 
-Object 0 of the list is the leading object. Components 0 and 1 of objects 1 to 7 are then replaced by theta and phi relative to it: theta minus the leading theta (-15 to 15), and phi minus the leading phi taken the shorter way round (-16 to 15; a difference of exactly 16 gives -16). Both are 8-bit two's complement. The leading object keeps its absolute theta and phi. The components of objects beyond the number of objects are 0.
+Object 0 of the list is the leading object. Components 0 and 1 of the other objects in the list are then replaced by theta and phi relative to it: theta minus the leading theta (-15 to 15), and phi minus the leading phi taken the shorter way round (-16 to 15; a difference of exactly 16 gives -16). Both are 8-bit two's complement. The leading object keeps its absolute theta and phi. Every component of a place beyond the number of objects is 0, angles included, wherever the leading object lies.
 
 Network
 ~~~~~~~
@@ -458,7 +458,7 @@ The worst backlog comes from a row of six clusters, since the next two rows must
      - 1
      - 5
 
-The pattern repeats every three rows and peaks at five. A search over every sequence allowed by the two bounds (at most three a step, at most six in three consecutive rows) gives the same peak of five, so a queue of six never overflows and keeps one entry spare. Idle cycles between beats only help, because the queue writes in every cycle while the pipes advance only on beats. After the last calorimeter step at cycle 20 at most five entries remain, and they are written by cycle 25, fourteen cycles before ``T_MATCH`` - 1. The testbench must drive this pattern (a tower of 40 at theta 0, 3, 6, 9, 12 and 15 in every third row) in both pipes at once.
+The pattern repeats every three rows and peaks at five. A search over every sequence allowed by the two bounds (at most three a step, at most six in three consecutive rows) gives the same peak of five, so a queue of six never overflows and keeps one entry spare. Idle cycles between beats only help, because the queue writes in every cycle while the pipes advance only on beats. After the last calorimeter step at cycle 20 at most five entries remain, and they are written by cycle 25, fourteen cycles before ``T_MATCH`` - 1. The testbench must drive this pattern (a tower of 40 at theta 0, 3, 6, 9, 12 and 15 in every third row) in both pipes at once, and full rows on both sides of the change from the EM to the hadronic layer.
 
 Start spacing
 ~~~~~~~~~~~~~

@@ -141,6 +141,7 @@ module l2t_tb;
   int records_since_clear;
   int events_checked;
   logic [63:0] received [9];
+  logic [63:0] last_record [9];
   longint record_starts [$];
 
   initial begin
@@ -215,6 +216,7 @@ module l2t_tb;
                      item.number, latency, first_latency));
     end
     record_starts.push_back(record_cycle);
+    last_record = received;
 
     mismatch = 0;
     for (int b = 0; b < 9; b++)
@@ -1277,6 +1279,117 @@ module l2t_tb;
     check_counters($sformatf("core reset at %.1f ns", offset));
   endtask
 
+  // a write pending in the ring when a short core reset comes, around the rise of the request
+  // A done write must have taken effect and a failed or refused one must not.
+  int short_resets;
+  int short_faults;
+
+  task automatic short_reset_case(bit control, real width, real offset);
+    logic [59:0] got;
+    logic [3:0] code, state;
+    logic [31:0] old_value, new_value, value;
+    logic [15:0] address;
+    realtime request_time;
+    string name, verdict;
+    bit consistent;
+
+    address = control ? CONTROL : THRESHOLD;
+    name = control ? "CONTROL" : "THRESHOLD";
+    old_value = control ? 32'd1 : config_threshold;
+    new_value = control ? 32'd0 : config_threshold ^ 32'h0000_0101;
+
+    // the request rises two ring edges after the frame is found
+    wait (tx_frames.size() == 0 && tx_bits == 0 && ring_requests.size() == 0);
+    @(negedge ring_clk);
+    #0.1;
+    tx_frames.push_back(make_frame(0, WRITE, address, new_value));
+    tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
+    @(negedge ring_clk);
+    request_time = $realtime + ring_period / 2.0 + 61.0 * ring_period;
+
+    #(request_time + offset - $realtime);
+    core_rst_n = 0;
+    reset_prediction();
+    expect_rejects = 0;
+    #(width);
+    core_rst_n = 1;
+
+    pop_reply(got);
+    code = got[51:48];
+    pop_reply(got);
+    state = got[51:48];
+    while (state == 4'd1) begin
+      tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
+      pop_reply(got);
+      state = got[51:48];
+    end
+    reg_read(address, value);
+
+    if (code == 4'h8 && state == 4'd2) begin
+      consistent = value === new_value;
+      verdict = "done";
+    end else if (code == 4'h8 && state == 4'd4) begin
+      consistent = value === old_value;
+      verdict = "failed";
+    end else if (code == 4'hA) begin
+      consistent = value === old_value;
+      verdict = "refused";
+    end else begin
+      consistent = 0;
+      verdict = $sformatf("reply %h state %0d", code, state);
+    end
+    short_resets++;
+    $display("short core reset %.1f ns at %.1f ns, ring_clk %.0f ns, write of %s: %s, %s %s",
+             width, offset, ring_period, name, verdict, name,
+             (value === new_value) ? "written" : (value === old_value) ? "kept" : $sformatf("%h", value));
+    if (!consistent) begin
+      short_faults++;
+      fail($sformatf("short core reset %.1f ns at %.1f ns: write of %s %s but %s reads %h (was %h, written %h)",
+                     width, offset, name, verdict, name, value, old_value, new_value));
+    end
+
+    if (value !== old_value) begin
+      if (control) reg_write(CONTROL, 32'd1);
+      else reg_write(THRESHOLD, config_threshold);
+    end
+  endtask
+
+  // pulses from one core_clk period up, at the bench's ring clock and at the design's 50 ns
+  task automatic short_core_resets();
+    real offsets [4] = '{-1.1, -0.6, -0.1, 0.3};
+    real widths [3];
+    real saved_period;
+
+    short_resets = 0;
+    short_faults = 0;
+    wait_records();
+    reg_write(CONTROL, 32'd1);
+    saved_period = ring_period;
+    for (int speed = 0; speed < 2; speed++) begin
+      if (speed == 1) begin
+        wait (tx_frames.size() == 0 && tx_bits == 0 && ring_requests.size() == 0);
+        repeat (2) @(negedge ring_clk);
+        ring_period = 50.0;
+        repeat (4) @(negedge ring_clk);
+      end
+      widths = '{8.0, 0.6 * ring_period, 2.0 * ring_period};
+      foreach (widths[w]) begin
+        if (widths[w] < core_period) continue;
+        foreach (offsets[o])
+          for (int control = 0; control < 2; control++)
+            short_reset_case(1'(control), widths[w], offsets[o] * ring_period);
+      end
+    end
+    repeat (2) @(negedge ring_clk);
+    ring_period = saved_period;
+    repeat (4) @(negedge ring_clk);
+
+    $display("short core resets: %0d cases, %0d with an outcome that disagrees with the register", short_resets,
+             short_faults);
+    reg_write(CONTROL, 32'd0);
+    check_counters("short core resets");
+  endtask
+
   task automatic run_core_reset();
     event_beats_t beats;
     failed_writes = 0;
@@ -1296,6 +1409,7 @@ module l2t_tb;
     if (failed_writes == 0) fail("no core reset hit a pending write");
     if (failed_reads == 0) fail("no core reset hit a pending read");
     if (done_reads == 0) fail("no read completed before a core reset");
+    short_core_resets();
 
     // a core reset in the middle of a record
     stim.make_typical(beats, 5);
@@ -1797,6 +1911,167 @@ module l2t_tb;
     send_event(beats);
   endtask
 
+  // record fields of the last record received
+  function automatic int record_objects();
+    return int'(last_record[0][52:49]);
+  endfunction
+
+  function automatic int record_component(int k, int j);
+    return int'(last_record[1 + k][8 * j +: 8]);
+  endfunction
+
+  function automatic void object_place(int k, output int theta, output int phi);
+    theta = record_component(0, 0);
+    phi = record_component(0, 1);
+    if (k > 0) begin
+      theta += int'($signed(last_record[1 + k][7:0]));
+      phi = (phi + int'($signed(last_record[1 + k][15:8])) + 32) % 32;
+    end
+  endfunction
+
+  task automatic send_checked(event_beats_t beats, output bit arrived);
+    int previous;
+    previous = records_checked;
+    send_event(beats);
+    wait_records();
+    arrived = records_checked == previous + 1;
+    if (!arrived) fail("directed event without its record");
+  endtask
+
+  // calorimeter clusters on both sides of the layer change, all of rank below 32
+  // Every kept calorimeter cluster takes the low half of the next word of parameter bank 0, and
+  // each tower has its own energy, so the words show which clusters left the queue and in what order.
+  task automatic send_layer_change(int kind, int want_kept, int want_objects);
+    event_beats_t beats;
+    logic [15:0] addresses [$];
+    logic [31:0] data [$];
+    logic [31:0] header, value;
+    int words, wrong, paired;
+    bit arrived;
+
+    header = stim.next_header();
+    header[0] = 1'b0;
+    stim.clear_event(beats, header);
+    for (int t = 0; t < 16; t += 3) begin
+      case (kind)
+        0: stim.put_tower(beats, 0, 2, t, 100 + t);
+        1: stim.put_tower(beats, 0, (t % 2 == 0) ? 31 : 0, t, 100 + t);
+        default: begin
+          stim.put_tower(beats, 0, 31, t, 100 + t);
+          stim.put_tower(beats, 0, 2, t, 140 + t);
+          stim.put_tower(beats, 1, 6, t, 160 + t);
+        end
+      endcase
+      stim.put_tower(beats, 1, 3, t, 120 + t);
+    end
+
+    wait_records();
+    reg_write(CONTROL, 32'd1);
+    for (int w = 0; w <= want_kept; w++) begin
+      addresses.push_back(16'h2000 + 16'(2 * w));
+      data.push_back(32'd0);
+    end
+    bulk_write(addresses, data);
+    reg_write(CONTROL, 32'd0);
+
+    send_checked(beats, arrived);
+    if (model.clusters.size() != want_kept || model.overflow != 0 || model.formed.size() != want_objects)
+      fail($sformatf("layer change %0d: the model keeps %0d clusters, overflow %0d, %0d objects", kind,
+                     model.clusters.size(), model.overflow, model.formed.size()));
+    if (arrived) begin
+      if (last_record[0][60:53] !== 8'd0)
+        fail($sformatf("layer change %0d: overflow count %0d in the record", kind, last_record[0][60:53]));
+      if (record_objects() != ((want_objects > 8) ? 8 : want_objects))
+        fail($sformatf("layer change %0d: %0d objects in the record, %0d formed by hand", kind,
+                       record_objects(), want_objects));
+      paired = 0;
+      for (int k = 0; k < record_objects(); k++)
+        if (record_component(k, 2) != 0 && record_component(k, 3) != 0 && record_component(k, 7) == 2) paired++;
+      if (kind == 0 && paired != 6)
+        fail($sformatf("layer change 0: %0d objects of an EM and a hadronic cluster, not 6", paired));
+    end
+
+    reg_write(CONTROL, 32'd1);
+    words = 0;
+    wrong = 0;
+    for (int w = 0; w <= want_kept; w++) begin
+      reg_read(16'h2000 + 16'(2 * w), value);
+      if (value !== 32'd0) words++;
+      if (w < model.clusters.size() && value !== model.parameter_word(w)) wrong++;
+      if (w >= model.clusters.size() && value !== 32'd0) wrong++;
+    end
+    reg_write(CONTROL, 32'd0);
+    $display("layer change %0d: %0d parameter words written, %0d of %0d as the model gives, overflow %0d, %0d objects",
+             kind, words, want_kept + 1 - wrong, want_kept + 1, last_record[0][60:53], record_objects());
+    if (words != want_kept || wrong != 0)
+      fail($sformatf("layer change %0d: %0d parameter words written, %0d differ from the model, %0d clusters kept",
+                     kind, words, wrong, want_kept));
+  endtask
+
+  // a chamber winner of the first EM seed, which seeds its own object in the chamber layer
+  task automatic send_chamber_winner(bit weaker);
+    event_beats_t beats;
+    int want, theta, phi;
+    bit arrived, em_object, chamber_object;
+
+    stim.clear_event(beats, stim.next_header());
+    stim.put_tower(beats, 0, 12, 6, 200);
+    for (int dp = 0; dp < 2; dp++)
+      for (int dt = 0; dt < 2; dt++) stim.put_hit(beats, 13 + dp, 7 + dt);
+    if (weaker) begin
+      stim.put_tower(beats, 0, 24, 2, 120);
+      stim.put_tower(beats, 0, 28, 13, 80);
+    end
+    want = weaker ? 4 : 2;
+
+    send_checked(beats, arrived);
+    if (model.formed.size() != want)
+      fail($sformatf("chamber winner: the model forms %0d objects, %0d by hand", model.formed.size(), want));
+    if (!arrived) return;
+    em_object = 0;
+    chamber_object = 0;
+    for (int k = 0; k < record_objects(); k++) begin
+      object_place(k, theta, phi);
+      if (theta == 6 && phi == 12 && record_component(k, 2) == 50 && record_component(k, 4) == 16) em_object = 1;
+      if (theta == 7 && phi == 13 && record_component(k, 2) == 0 && record_component(k, 4) == 16) chamber_object = 1;
+    end
+    $display("chamber winner, %0d EM seeds: %0d objects (%0d by hand), EM object %0s, chamber seed object %0s",
+             weaker ? 3 : 1, record_objects(), want, em_object ? "found" : "missing",
+             chamber_object ? "found" : "missing");
+    if (record_objects() != want)
+      fail($sformatf("chamber winner, %0d EM seeds: %0d objects in the record, %0d by hand", weaker ? 3 : 1,
+                     record_objects(), want));
+    if (!em_object) fail("chamber winner: no object of the EM seed with its chamber winner");
+    if (!chamber_object) fail("chamber winner: no object seeded by the chamber winner");
+  endtask
+
+  // one object away from the origin, the seven slots behind it empty
+  task automatic send_single_object();
+    event_beats_t beats;
+    int nonzero;
+    bit arrived;
+
+    stim.clear_event(beats, stim.next_header());
+    stim.put_tower(beats, 0, 20, 10, 150);
+    send_checked(beats, arrived);
+    if (!arrived) return;
+    nonzero = 0;
+    for (int b = 2; b < 9; b++)
+      for (int j = 0; j < 8; j++)
+        if (last_record[b][8 * j +: 8] !== 8'd0) nonzero++;
+    $display("single object: %0d objects, theta %0d phi %0d, %0d nonzero components in objects 1 to 7, score %0d (model %0d)",
+             record_objects(), record_component(0, 0), record_component(0, 1), nonzero,
+             $signed(last_record[0][47:32]), model.score);
+    if (record_objects() != 1) fail($sformatf("single object: %0d objects in the record", record_objects()));
+    if (record_component(0, 0) != 10 || record_component(0, 1) != 20)
+      fail($sformatf("single object at theta %0d phi %0d, not 10 and 20", record_component(0, 0),
+                     record_component(0, 1)));
+    if (nonzero != 0) fail($sformatf("single object: %0d components of objects 1 to 7 not zero", nonzero));
+    if (last_record[0][47:32] !== 16'(model.score) || last_record[0][48] !== model.decision)
+      fail($sformatf("single object: score %0d decision %0d, model %0d %0d", $signed(last_record[0][47:32]),
+                     last_record[0][48], model.score, model.decision));
+  endtask
+
   task automatic run_directed();
     logic [31:0] threshold;
     threshold = {12'd0, 4'd1, 8'd10, 8'd10};
@@ -1820,6 +2095,16 @@ module l2t_tb;
     send_all_slots(1);
     reconfigure(threshold, 32'h0000_0000, 32'h24, 32'h0000_000c);
     for (int n = 0; n < 6; n++) send_seam_ties();
+
+    // hadronic windows theta 0 and phi 1 pair EM row 2 with hadronic row 3
+    reconfigure(threshold, 32'h0000_0040, 32'h34, 32'h0000_002c);
+    send_layer_change(0, 12, 6);
+    send_layer_change(1, 12, 12);
+    send_layer_change(2, 24, 18);
+    reconfigure(threshold, 32'h0000_0555, 32'h24, 32'h0000_004c);
+    send_chamber_winner(0);
+    send_chamber_winner(1);
+    send_single_object();
   endtask
 
   task automatic run_matching();
