@@ -136,7 +136,7 @@ FINAL_GDS := $(FLOW_DIR)/10_finish.gds
 FINAL_PNG := $(FLOW_DIR)/10_finish.png
 SIGNOFF_TIMEOUT ?= 7200
 
-.PHONY: cts route gds signoff slack check-final test-check-final
+.PHONY: cts route gds signoff slack check-final test-check-final antenna-strict
 
 cts: $(CTS_DB)
 
@@ -172,6 +172,10 @@ signoff: $(FINAL_GDS) $(FINAL_PNG)
 	-timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log
 	$(MAKE) --no-print-directory check-final scan-sim reset-sim
 	tail -n 1 $(BUILD)/signoff/$(TOP).log | grep "^SIGNOFF PASS"
+
+# the stricter antenna deck on the final GDS
+antenna-strict: $(FINAL_GDS)
+	sh scripts/antenna_strict.sh $(FINAL_GDS) $(BUILD)/antenna
 
 slack: $(FINAL_GDS)
 	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff/slack
