@@ -170,7 +170,7 @@ $(FINAL_PNG): $(FINAL_DEF) scripts/layout_image.tcl
 signoff: $(FINAL_GDS) $(FINAL_PNG)
 	@mkdir -p $(BUILD)/signoff
 	-timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log
-	$(MAKE) --no-print-directory check-final scan-sim reset-sim
+	$(MAKE) --no-print-directory check-final scan-sim scan-sim-final reset-sim
 	tail -n 1 $(BUILD)/signoff/$(TOP).log | grep "^SIGNOFF PASS"
 
 # the stricter antenna deck on the final GDS
@@ -251,10 +251,21 @@ RESET_SIM_DIR ?= $(BUILD)/reset_sim
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SIM_PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: scan-sim test-scan-sim reset-sim test-reset-sim
+.PHONY: scan-sim scan-sim-final test-scan-sim reset-sim test-reset-sim
 
 scan-sim: $(SCAN_NETLIST)
 	SIMULATE="$(SIMULATE_NETLIST)" PYTHON_EXE=$(SIM_PYTHON) sh scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_SIM_DIR)/placed
+
+# the same shift on the routed netlist, fill and antenna cells included
+FINAL_NETLIST := $(FLOW_DIR)/10_finish.v
+
+$(FINAL_NETLIST): $(FINAL_DEF)
+	printf 'read_db %s\nwrite_verilog %s\n' $(FLOW_DIR)/10_finish.odb $@ \
+	  | $(LAYOUT) /dev/stdin > $(FLOW_DIR)/10_finish_netlist.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/10_finish_netlist.log; exit 1; }
+
+scan-sim-final: $(FINAL_NETLIST)
+	SIMULATE="$(SIMULATE_NETLIST)" PYTHON_EXE=$(SIM_PYTHON) sh scripts/scan_shift.sh $(FINAL_NETLIST) $(SCAN_SIM_DIR)/final
 
 # the check must fail on an SRAM enabled in test mode and on a flop that does not shift
 test-scan-sim: $(SCAN_NETLIST)

@@ -71,6 +71,7 @@ module tb;
       `KNOWN(dut.rst_n)
       `KNOWN(dut.cfg_rst_n)
       `KNOWN(dut.ring_rst_sync_n)
+      `KNOWN(dut.mem_rst_n)
 
       // event path
       `KNOWN(dut.beat_valid)
@@ -116,6 +117,10 @@ module tb;
       `KNOWN(dut.u_ring_node.found)
       `KNOWN(dut.u_ring_node.command_state)
       `KNOWN(dut.u_ring_node.core_ready)
+      `KNOWN(dut.reset_notice)
+      `KNOWN(dut.reset_seen)
+      `KNOWN(dut.u_ring_bridge.reset_pending)
+      `KNOWN(dut.u_ring_bridge.seen_low)
     end
   end
 
