@@ -209,7 +209,7 @@ Units
    * - ``ring_node``
      - ring clock domain: frame window, hop count, command and read-back registers
    * - ``ring_bridge``
-     - request and acknowledge crossing into the core domain, execution of ring commands
+     - request and acknowledge crossing into the core domain, execution of ring commands, the core reset notice to the ring
    * - ``config_regs``
      - control, configuration and status registers
    * - ``event_timer``

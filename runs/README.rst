@@ -63,3 +63,11 @@ One row for each run that decided something. Slacks are in ns at the slow corner
      - 8 tracks over reduced capacity
      - 0
      - 1.072 mm2 cells, 48.6%
+   * - review cases, changed RTL (review-cases)
+     - sign-off, PASS
+     - +0.828
+     - 0
+     - +0.094 (fast)
+     - 2 edges over reduced capacity
+     - 0
+     - 1.064 mm2 cells, 48.3%
