@@ -17,7 +17,7 @@ EQUIV_DIR ?= $(BUILD)/equivalence
 
 export PDK_ROOT FLOW_HOME
 
-.PHONY: synth check-reset-paths test-check-reset-paths floorplan place early check-floorplan test-check-floorplan equivalence test-equivalence check-place test-check-place picture ci clean
+.PHONY: synth check-reset-paths test-check-reset-paths floorplan place early check-floorplan test-check-floorplan test-check-utilization equivalence test-equivalence check-place test-check-place picture ci clean
 
 # synthesis
 synth: $(NETLIST)
@@ -78,14 +78,23 @@ early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(TOP).early
 
 check-floorplan: $(PLACED_DEF)
-	DEF=$(PLACED_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
+	DEF=$(PLACED_DEF) STAGE=placed openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# the check must refuse a placed layout that falls short of the utilization window
+test-check-utilization: $(PLACED_DEF)
+	@mkdir -p $(BUILD)/check_floorplan
+	DEF=$(PLACED_DEF) OUT=$(BUILD)/check_floorplan/low_utilization.def \
+	  openroad -no_splash -exit tests/cases/check_floorplan_low_utilization.tcl > $(BUILD)/check_floorplan/low_utilization_make.log 2>&1
+	! DEF=$(BUILD)/check_floorplan/low_utilization.def STAGE=placed \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan/low_utilization.log 2>&1
+	grep "^FAIL  utilization" $(BUILD)/check_floorplan/low_utilization.log
 
 # the check must refuse a layout with one pin moved off its edge
 test-check-floorplan: $(PLACED_DEF)
 	@mkdir -p $(BUILD)/check_floorplan
 	DEF=$(PLACED_DEF) OUT=$(BUILD)/check_floorplan/moved_pin.def \
 	  openroad -no_splash -exit tests/cases/check_floorplan_moved_pin.tcl > $(BUILD)/check_floorplan/moved_pin_make.log 2>&1
-	! DEF=$(BUILD)/check_floorplan/moved_pin.def \
+	! DEF=$(BUILD)/check_floorplan/moved_pin.def STAGE=placed \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan/moved_pin.log 2>&1
 	grep "^FAIL  pins .*ev_data\[0\]:north" $(BUILD)/check_floorplan/moved_pin.log
 
@@ -179,6 +188,43 @@ antenna-strict: $(FINAL_GDS)
 
 slack: $(FINAL_GDS)
 	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff/slack
+
+# feed points of the drop analysis: the chip's TopMetal2 straps over the TopMetal1 pins
+POWER_SOURCES := signoff/$(TOP).power.toml
+
+.PHONY: power-sources check-power-sources test-check-power-sources paths
+
+power-sources: $(FINAL_DEF)
+	DEF=$(FINAL_DEF) OUT=$(POWER_SOURCES) openroad -no_splash -exit scripts/power_sources.tcl
+
+# the committed feed points must be the ones that the final layout gives
+check-power-sources: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/power_sources
+	DEF=$(FINAL_DEF) OUT=$(BUILD)/power_sources/$(TOP).power.toml \
+	  openroad -no_splash -exit scripts/power_sources.tcl > $(BUILD)/power_sources/power_sources.log 2>&1 \
+	  || { tail -5 $(BUILD)/power_sources/power_sources.log; exit 1; }
+	diff $(POWER_SOURCES) $(BUILD)/power_sources/$(TOP).power.toml
+
+# the comparison must refuse feed points that miss one strap
+test-check-power-sources: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/power_sources
+	sed 's/\["TopMetal1", 247.000, 400.000\], //' $(POWER_SOURCES) > $(BUILD)/power_sources/missing_point.toml
+	! diff -q $(BUILD)/power_sources/missing_point.toml $(POWER_SOURCES) > /dev/null || { echo "no point removed"; exit 1; }
+	! $(MAKE) --no-print-directory check-power-sources POWER_SOURCES=$(BUILD)/power_sources/missing_point.toml \
+	  > $(BUILD)/power_sources/missing_point.log 2>&1
+	grep '^> .*"TopMetal1", 247.000, 400.000' $(BUILD)/power_sources/missing_point.log
+
+# worst routed paths by group, setup at the slow corner and hold at the fast one, each mode and corner alone
+PATHS_DIR ?= $(BUILD)/paths
+PATH_REPORTS := $(foreach mode,func ring shift,$(foreach corner,slow fast,$(PATHS_DIR)/$(mode).$(corner).rpt))
+
+paths: $(PATH_REPORTS)
+
+$(PATHS_DIR)/%.rpt: $(FINAL_DEF) scripts/routed_paths.tcl
+	@mkdir -p $(PATHS_DIR)
+	NETLIST=$(FLOW_DIR)/10_finish.v SPEF=$(FLOW_DIR)/10_finish.$(word 2,$(subst ., ,$*)).spef \
+	  CORNER=$(word 2,$(subst ., ,$*)) MODE=$(word 1,$(subst ., ,$*)) OUT=$@ \
+	  sta -no_splash -exit scripts/routed_paths.tcl > $(PATHS_DIR)/$*.log 2>&1 || { tail -5 $(PATHS_DIR)/$*.log; exit 1; }
 
 # floorplan items that the sign-off does not measure, on the final layout
 check-final: $(FINAL_DEF)

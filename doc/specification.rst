@@ -526,7 +526,7 @@ The lanes read their weights from N/4 SRAMs in each cycle, and the 64 hidden nod
 Core size
 ~~~~~~~~~
 
-5,900 scan flip-flops at 63.5 um2 and 31,100 other cells at about 11 um2 give 0.72 mm2 after synthesis. The clock tree and timing repair are allowed 0.12 mm2 more, for an estimate of 0.84 mm2 of standard cells. The SRAM areas come from the macro sizes.
+The plan estimated 0.84 mm2 of standard cells after the clock tree and repair (5,900 scan flip-flops at 63.5 um2 and 31,100 other cells at about 11 um2, plus 0.12 mm2 for the tree and repair), which gave a core of about 2180 x 1090 um. The outline was then fixed at RTL freeze from the frozen design's first routed layout (run record signoff-frozen), and the flow takes it as numbers from its settings. It no longer follows the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -534,29 +534,37 @@ Core size
 
    * - item
      - size
-     - area (mm2)
-   * - standard cells, after clock tree and repair
-     - estimate
-     - 0.840
+     - area (um2)
+   * - standard cells of the frozen design, routed, without fill
+     - 65,195 cells
+     - 1,071,937
    * - two 64 x 64 SRAMs
      - 2 x 784.48 x 64.36 um
-     - 0.101
+     - 101,001
    * - five 256 x 32 SRAMs
      - 5 x 416.64 x 118.78 um
-     - 0.247
+     - 247,420
    * - cells and SRAMs
      -
-     - 1.188
+     - 1,420,358
    * - core at 50% utilization
      -
-     - 2.377
+     - 2,840,716
+   * - core on the site and row grid
+     - 2383.68 x 1190.70 um
+     - 2,838,248
+   * - die, with 4.80 um west and east and one row north and south
+     - 2393.28 x 1198.26 um
+     - 2,867,772
    * - register file and comparators, at most 25% of the core
      -
-     - 0.594
+     - 709,562
 
-Utilization counts standard cells and macros over the core area, without fill. A 2:1 core of 2.377 mm2 is 2180 um wide and 1090 um high. The outline is fixed at RTL freeze from the first routed design, and its figure is recorded in the run records.
+Utilization counts standard cells and macros over the core area, without fill. A 2:1 core of 2,840,716 um2 is 2383.6 um wide and 1191.8 um high. The width is rounded to 4,966 sites of 0.48 um and the height to 315 rows of 3.78 um, so the frozen design fills 50.04% of the core. The die is within the specification's bound of 2,870,000 um2.
 
-The north strip holds 2 x 784.48 + 416.64 = 1985.6 um of macros. It also needs a gap at the west end for the ring and scan pins, a gap between the parameter SRAMs for the clock pins and the halos round the macros. With the gaps and halos of the floorplan settings the strip is about 2,136 um long, so a core of 2180 um has about 44 um to spare. The south strip holds 4 x 416.64 = 1666.6 um and leaves about 513 um free at its west end.
+The floorplan check holds a final layout to 48% to 52%. Two points of utilization are 56,765 um2, about 5% of the routed cell area. The routed cell area of the three layouts on record varies by 0.8% (1,063,721 to 1,071,937 um2), so a layout of the frozen RTL lands well inside the window, and a netlist that has grown by more than 5% falls outside it and needs a new outline. The placed layout has no clock tree, hold buffers or antenna diodes yet, which added 1.7 points in run fixed-outline (1,016,454 to 1,063,721 um2 of cells), so the check holds a placed layout to 46.3% to 50.3%.
+
+The north strip holds 2 x 784.48 + 416.64 = 1985.6 um of macros. It also needs a gap at the west end for the ring and scan pins, a gap between the parameter SRAMs for the clock pins and the halos round the macros. With the gaps and halos of the floorplan settings the strip is about 2,136 um long, so the core of 2383.68 um has about 248 um to spare. The south strip holds 4 x 416.64 = 1666.6 um and leaves about 717 um free at its west end.
 
 Floorplan
 ---------

@@ -1,10 +1,8 @@
 source [file dirname [info script]]/setup.tcl
 
-# cell area after scan swap, clock tree and repair
+# the outline is fixed, so the floorplan only reports the utilization that the netlist gives
 set cell_area 0.0
 set macro_area 0.0
-set flop_count 0
-set scan_growth 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -12,23 +10,10 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
-    if {[dict exists $scan_twin [$master getName]]} {
-      set twin [[ord::get_db] findMaster [dict get $scan_twin [$master getName]]]
-      set scan_growth [expr {$scan_growth + ([$twin getWidth] - [$master getWidth]) * [$master getHeight] / double($dbu * $dbu)}]
-      incr flop_count
-    }
   }
 }
-set final_area [expr {($cell_area + $scan_growth) * $growth}]
-set core_area [expr {($final_area + $macro_area) / $utilization}]
-
-# 2:1 core, long side west to east, on the row and site grid
-set core_width [expr {round(sqrt(2.0 * $core_area) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / 2.0 / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2 (%d flops), final estimate %.0f um2, macros %.0f um2" \
-  $cell_area $flop_count $final_area $macro_area]
-puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
-  [expr {100.0 * ($final_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%% before scan and repair" \
+  $core_width $core_height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 [expr {$core_width + 2 * $die_margin_x}] [expr {$core_height + 2 * $die_margin_y}]] \

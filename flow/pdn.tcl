@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
-  -offset [expr {$strap_tm1_pitch / 4.0}]
+  -spacing $strap_tm1_spacing -offset $strap_tm1_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid: Metal5 straps across each macro to its Metal4 supply pins, fed from the TopMetal1 straps

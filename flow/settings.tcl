@@ -1,8 +1,11 @@
 # floorplan
 set row_height 3.78
 set site_width 0.48
+set core_width 2383.68
+set core_height 1190.70
 set utilization 0.50
-set growth 1.15
+set utilization_tolerance 0.02
+set utilization_after_place 0.017
 set die_margin_x 4.80
 set die_margin_y 3.78
 set macro_halo 10.0
@@ -34,8 +37,10 @@ set setup_margin 0.05
 
 # power grid
 set rail_width 0.44
-set strap_tm1_width 6.0
-set strap_tm1_pitch 75.0
+set strap_tm1_width 2.2
+set strap_tm1_pitch 200.0
+set strap_tm1_spacing 20.0
+set strap_tm1_offset 20.0
 set sram_m5_width 1.8
 set sram_m5_pitch 10.08
 
@@ -61,3 +66,10 @@ set droute_time_limit 3000
 
 # finishing
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# chip's TopMetal2 grid, as the drop analysis assumes it: horizontal straps at the largest pitch that the slice
+# accepts, VDD a whole pitch above the south edge and VSS half a pitch, so that VDD has the longest one-sided run
+set chip_tm2_pitch 200.0
+set chip_tm2_width 4.0
+set chip_tm2_vdd_offset 200.0
+set chip_tm2_vss_offset 100.0

@@ -24,14 +24,22 @@ proc result {name ok text} {
 proc um {value} { expr {$value / double($::dbu)} }
 set core [$block getCoreArea]
 set die [$block getDieArea]
+set core_width_fixed $core_width
+set core_height_fixed $core_height
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
-# outline
-set ratio [expr {$core_width / $core_height}]
-result outline [expr {abs($ratio - 2.0) < 0.02}] [format "core %.1f x %.1f um, ratio %.3f" $core_width $core_height $ratio]
+# outline, fixed in the settings
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set ok [expr {abs($core_width - $core_width_fixed) < 0.005 && abs($core_height - $core_height_fixed) < 0.005
+  && abs($die_width - $core_width_fixed - 2 * $die_margin_x) < 0.005
+  && abs($die_height - $core_height_fixed - 2 * $die_margin_y) < 0.005}]
+result outline $ok [format "core %.2f x %.2f um, die %.2f x %.2f um (%.0f um2)" \
+  $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]]
 
 # utilization, standard cells and macros over the core
+# the placed design lacks the clock tree, hold buffers and antenna diodes, which the window allows for
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
@@ -45,9 +53,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+set low [expr {$utilization - $utilization_tolerance - ($stage eq "placed" ? $utilization_after_place : 0.0)}]
+set high [expr {$utilization + $utilization_tolerance - ($stage eq "placed" ? $utilization_after_place : 0.0)}]
 set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-result utilization [expr {$used > $utilization - 0.10 && $used < $utilization + 0.05}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2)" [expr {100 * $used}] $cell_area $macro_area]
+result utilization [expr {$used >= $low && $used <= $high}] \
+  [format "%.2f%% of the core, %s window %.1f%% to %.1f%% (cells %.0f um2, macros %.0f um2)" [expr {100 * $used}] \
+    $stage [expr {100 * $low}] [expr {100 * $high}] $cell_area $macro_area]
 
 # macros: seven SRAMs, north row R0, south row mirrored, bias SRAM north or in the band
 set expected {u_param_sram0 north u_param_sram1 north u_weight_sram0 south u_weight_sram1 south

@@ -5,13 +5,13 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
 steps=(
-  "function:signoff run signoff/l2t_slice.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/l2t_slice.function"
   "reset-paths:make -k test-check-reset-paths check-reset-paths"
   "place:make place"
+  "function:signoff run signoff/l2t_slice.toml -D layout=06_detail_place --only lock,design,bench,coverage,mutants,placement,goals --out build/signoff/l2t_slice.function"
   "check-place:make check-place"
   "test-check-place:make test-check-place"
   "check-floorplan:make check-floorplan"
-  "test-check-floorplan:make test-check-floorplan"
+  "test-check-floorplan:make test-check-floorplan test-check-utilization"
   "equivalence:make equivalence"
   "scan-sim:make scan-sim"
   "reset-sim:make reset-sim"

@@ -91,3 +91,9 @@ max = 0
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline at RTL freeze: 50% utilization of the frozen design's routed cells (1,071,937 um2) and
+# SRAMs (348,421 um2) gives a 2:1 core of about 2384 x 1191 um, with the die margins around it
+[[goal]]
+figure = "die_area_um2"
+max = 2870000

@@ -1,9 +1,13 @@
-include = "signoff/l2t_slice.limits.toml"
+include = ["signoff/l2t_slice.limits.toml", "signoff/l2t_slice.power.toml"]
 design = "design.json"
+
+# CI judges the placed layout's outline with -D layout=06_detail_place
+[vars]
+layout = "10_finish"
 
 [files]
 synth = "build/synth/l2t_slice.v"
-def = "build/flow/10_finish.def"
+def = "build/flow/$layout.def"
 gds = "build/flow/10_finish.gds"
 
 [[macro]]
