@@ -288,3 +288,25 @@ test-reset-sim: design.json tests/reset/reset_tb.sv
 	! SIMULATE="$(SIMULATE)" PYTHON_EXE=$(SIM_PYTHON) \
 	  sh scripts/reset_sim.sh $(RESET_SIM_DIR)/valid_no_reset $(RESET_SIM_DIR)/valid_no_reset/record_tx.sv
 	grep "both resets: rec_valid is unknown" $(RESET_SIM_DIR)/valid_no_reset/sim.log
+
+# mutants that survive the bench, proved equal to the RTL from reset
+MUTANT_DIR ?= $(BUILD)/mutant_proof
+MUTANT_PATCHES := tests/mutants/event_timer_bit4.patch
+
+.PHONY: prove-mutant test-prove-mutant
+
+prove-mutant: scripts/prove_mutant.sh $(MUTANT_PATCHES)
+	for patch in $(MUTANT_PATCHES); do \
+	  sh scripts/prove_mutant.sh $$patch $(MUTANT_DIR)/$$(basename $$patch .patch) || exit 1; \
+	done
+
+# the proof must fail on an observable mutant, with a counterexample, and on a too short induction
+test-prove-mutant: scripts/prove_mutant.sh tests/mutants/event_timer_bit0.patch tests/mutants/event_timer_bit4.patch
+	@mkdir -p $(MUTANT_DIR)
+	! sh scripts/prove_mutant.sh tests/mutants/event_timer_bit0.patch $(MUTANT_DIR)/event_timer_bit0 \
+	  > $(MUTANT_DIR)/event_timer_bit0.log 2>&1
+	grep "^mutant proof: FAIL, the mutation is observable at the outputs of event_timer" $(MUTANT_DIR)/event_timer_bit0.log
+	grep "model found for base case: FAIL" $(MUTANT_DIR)/event_timer_bit0/proof.log
+	! MUTANT_STEPS=20 sh scripts/prove_mutant.sh tests/mutants/event_timer_bit4.patch $(MUTANT_DIR)/event_timer_bit4_short \
+	  > $(MUTANT_DIR)/event_timer_bit4_short.log 2>&1
+	grep "^mutant proof: FAIL, undecided after 20 steps" $(MUTANT_DIR)/event_timer_bit4_short.log
