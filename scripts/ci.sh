@@ -7,6 +7,7 @@ mkdir -p build/ci
 steps=(
   "function:signoff run signoff/l2t_slice.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/l2t_slice.function"
   "reset-paths:make -k test-check-reset-paths check-reset-paths"
+  "mutant-proof:make -k test-prove-mutant prove-mutant"
   "place:make place"
   "check-place:make check-place"
   "test-check-place:make test-check-place"
