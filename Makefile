@@ -131,12 +131,13 @@ test-equivalence: $(PLACED_NETLIST)
 # clock tree, routing and the final views
 CTS_DB := $(FLOW_DIR)/07_cts.odb
 ROUTED_DB := $(FLOW_DIR)/09_detail_route.odb
+ECO_DB := $(FLOW_DIR)/09_eco.odb
 FINAL_DEF := $(FLOW_DIR)/10_finish.def
 FINAL_GDS := $(FLOW_DIR)/10_finish.gds
 FINAL_PNG := $(FLOW_DIR)/10_finish.png
 SIGNOFF_TIMEOUT ?= 7200
 
-.PHONY: cts route gds signoff slack check-final test-check-final antenna-strict
+.PHONY: cts route eco gds signoff slack check-final test-check-final antenna-strict
 
 cts: $(CTS_DB)
 
@@ -151,10 +152,16 @@ $(FLOW_DIR)/08_global_route.odb: $(CTS_DB) flow/global_route.tcl
 $(ROUTED_DB): $(FLOW_DIR)/08_global_route.odb flow/detail_route.tcl
 	$(call stage,detail_route,$<)
 
+# repair on extracted wires and routing of what it changed, or the routed database as it is
+eco: $(ECO_DB)
+
+$(ECO_DB): $(ROUTED_DB) flow/eco.tcl
+	$(call stage,eco,$<)
+
 gds: $(FINAL_GDS) $(FINAL_PNG)
 
 # fill, the final DEF and netlist, and timing on extracted wires
-$(FINAL_DEF): $(ROUTED_DB) flow/finish.tcl
+$(FINAL_DEF): $(ECO_DB) flow/finish.tcl
 	$(call stage,finish,$<)
 
 $(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py

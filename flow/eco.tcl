@@ -1,0 +1,217 @@
+set ::clock_tree_built 1
+set corners {slow fast}
+source [file dirname [info script]]/setup.tcl
+set start_time [clock seconds]
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+
+set tech [ord::get_db_tech]
+set via_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set lef_via_ohms {}
+foreach {layer ohms} $via_ohms {
+  dict set lef_via_ohms $layer [[$tech findLayer $layer] getResistance]
+}
+
+proc extract_routed {name} {
+  foreach {layer ohms} $::via_ohms { [$::tech findLayer $layer] setResistance $ohms }
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $::flow_dir/$name.spef
+  foreach {corner scale} $::corner_capacitance {
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::flow_dir/$name.spef > $::flow_dir/$name.$corner.spef
+    read_spef -corner $corner $::flow_dir/$name.$corner.spef
+    file delete $::flow_dir/$name.$corner.spef
+  }
+  file delete $::flow_dir/$name.spef
+  dict for {layer ohms} $::lef_via_ohms { [$::tech findLayer $layer] setResistance $ohms }
+}
+
+proc eco_timing {} {
+  set summary {}
+  foreach kind {max min} {
+    dict set summary $kind [sta::worst_slack -$kind]
+    foreach corner $::corners {
+      dict set summary $kind,$corner [sta::worst_slack -$kind -scene $corner]
+    }
+  }
+  dict set summary slew [sta::max_slew_violation_count]
+  dict set summary capacitance [sta::max_capacitance_violation_count]
+  dict set summary fanout [sta::max_fanout_violation_count]
+  return $summary
+}
+
+proc report_eco_timing {when summary} {
+  foreach {kind check} {max setup min hold} {
+    set line [format "eco: %s %-5s worst %7.3f ns" $when $check [dict get $summary $kind]]
+    foreach corner $::corners {
+      append line [format ", %s %7.3f ns" $corner [dict get $summary $kind,$corner]]
+    }
+    puts $line
+  }
+  puts [format "eco: %s limits slew %d, capacitance %d, fanout %d violations" $when \
+    [dict get $summary slew] [dict get $summary capacitance] [dict get $summary fanout]]
+}
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [cell_state $inst]
+  }
+  return $cells
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc pass_through {} {
+  file copy -force $::env(FLOW_FROM) $::flow_dir/09_eco.odb
+  file mtime $::flow_dir/09_eco.odb [clock seconds]
+  puts "eco: no change"
+  puts [format "eco: %d s" [expr {[clock seconds] - $::start_time}]]
+  exit 0
+}
+
+extract_routed 09_eco_before
+set before [eco_timing]
+report_eco_timing before $before
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+
+set repair_limits [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
+set repair_setup [expr {[dict get $before max] < 0.0}]
+set repair_hold [expr {[dict get $before min] < 0.0}]
+
+if {!$repair_limits && !$repair_setup && !$repair_hold} {
+  pass_through
+}
+
+set cells_before [cell_snapshot]
+set pins_before {}
+foreach net [signal_nets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+if {$repair_limits} {
+  repair_design
+}
+if {$repair_setup} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {$repair_hold || [sta::worst_slack -min] < 0.0} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+global_connect
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set cells_after [cell_snapshot]
+set inserted {}
+set resized {}
+set moved {}
+set removed {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    lappend inserted $name
+    continue
+  }
+  lassign [dict get $cells_before $name] master location orient
+  if {[lindex $state 0] ne $master} {
+    lappend resized $name
+  } elseif {[lrange $state 1 2] ne [list $location $orient]} {
+    lappend moved $name
+  }
+}
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name]} { lappend removed $name }
+}
+set report [open $flow_dir/09_eco.changes.rpt w]
+foreach name $inserted { puts $report "inserted $name [lindex [dict get $cells_after $name] 0]" }
+foreach name $resized { puts $report "resized  $name [lindex [dict get $cells_before $name] 0] [lindex [dict get $cells_after $name] 0]" }
+foreach name $moved { puts $report "moved    $name" }
+foreach name $removed { puts $report "removed  $name [lindex [dict get $cells_before $name] 0]" }
+
+set touched {}
+foreach name [concat $inserted $resized $moved] { dict set touched $name 1 }
+set reroute {}
+foreach net [signal_nets] {
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $touched [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {!$changed} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend reroute $name
+}
+foreach name $reroute { puts $report "rerouted $name" }
+close $report
+set changes [format "eco: %d buffers inserted, %d removed, %d cells resized, %d moved, %d nets rerouted" \
+  [llength $inserted] [llength $removed] [llength $resized] [llength $moved] [llength $reroute]]
+puts $changes
+
+if {[llength $inserted] + [llength $removed] + [llength $resized] + [llength $moved] + [llength $reroute] == 0} {
+  pass_through
+}
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
+  -droute_time_limit $droute_time_limit -output_drc $flow_dir/09_eco.drc.rpt -verbose 1
+set drc_file [open $flow_dir/09_eco.drc.rpt]
+set router_violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+close $drc_file
+set antenna_violations [check_antennas -report_file $flow_dir/09_eco.antenna.rpt]
+save_stage 09_eco
+
+extract_routed 09_eco_after
+set after [eco_timing]
+report_eco_timing before $before
+report_eco_timing after $after
+puts $changes
+puts "eco: router violations $router_violations"
+puts "eco: antenna violations $antenna_violations"
+report_design_area
+foreach corner $corners {
+  report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end
+}
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format full_clock_expanded \
+  > $flow_dir/09_eco.setup.rpt
+report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 -format full_clock_expanded \
+  > $flow_dir/09_eco.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/09_eco.drv.rpt
+puts [format "eco: %d s" [expr {[clock seconds] - $start_time}]]
