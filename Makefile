@@ -137,7 +137,7 @@ FINAL_GDS := $(FLOW_DIR)/10_finish.gds
 FINAL_PNG := $(FLOW_DIR)/10_finish.png
 SIGNOFF_TIMEOUT ?= 7200
 
-.PHONY: cts route eco gds signoff slack check-final test-check-final antenna-strict
+.PHONY: cts route eco test-eco gds signoff slack check-final test-check-final antenna-strict
 
 cts: $(CTS_DB)
 
@@ -157,6 +157,31 @@ eco: $(ECO_DB)
 
 $(ECO_DB): $(ROUTED_DB) flow/eco.tcl
 	$(call stage,eco,$<)
+
+ECO_TEST_DIR ?= $(BUILD)/eco_test
+
+# the stage must bring a routed layout with a slowed setup path back to positive slack, routed clean,
+# and stop on a database that it cannot read
+test-eco: $(ROUTED_DB) flow/eco.tcl tests/cases/eco_slow_path.tcl
+	@mkdir -p $(ECO_TEST_DIR)
+	FLOW_DIR=$(ECO_TEST_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_FROM=$(ROUTED_DB) \
+	  $(LAYOUT) tests/cases/eco_slow_path.tcl > $(ECO_TEST_DIR)/09_damaged.log 2>&1 \
+	  || { tail -20 $(ECO_TEST_DIR)/09_damaged.log; exit 1; }
+	FLOW_DIR=$(ECO_TEST_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_FROM=$(ECO_TEST_DIR)/09_damaged.odb \
+	  $(LAYOUT) flow/eco.tcl > $(ECO_TEST_DIR)/09_eco.log 2>&1 || { tail -20 $(ECO_TEST_DIR)/09_eco.log; exit 1; }
+	grep -E "^eco: before setup worst +-[0-9.]+ ns" $(ECO_TEST_DIR)/09_eco.log
+	grep -E "^eco: after setup worst +[0-9.]+ ns" $(ECO_TEST_DIR)/09_eco.log
+	grep -E "^eco: after hold +worst +[0-9.]+ ns" $(ECO_TEST_DIR)/09_eco.log
+	! grep "^eco: no change" $(ECO_TEST_DIR)/09_eco.log
+	grep -E "^eco: [0-9]+ buffers inserted, [0-9]+ removed, [0-9]+ cells resized, [0-9]+ moved, [1-9][0-9]* nets rerouted" \
+	  $(ECO_TEST_DIR)/09_eco.log
+	grep "^eco: router violations 0$$" $(ECO_TEST_DIR)/09_eco.log
+	@mkdir -p $(ECO_TEST_DIR)/truncated
+	head -c 4096 $(ROUTED_DB) > $(ECO_TEST_DIR)/truncated/09_detail_route.odb
+	! FLOW_DIR=$(ECO_TEST_DIR)/truncated FLOW_SDC=$(FLOW_SDC) FLOW_FROM=$(ECO_TEST_DIR)/truncated/09_detail_route.odb \
+	  $(LAYOUT) flow/eco.tcl > $(ECO_TEST_DIR)/truncated/09_eco.log 2>&1
+	! grep "^eco:" $(ECO_TEST_DIR)/truncated/09_eco.log
+	test ! -e $(ECO_TEST_DIR)/truncated/09_eco.odb
 
 gds: $(FINAL_GDS) $(FINAL_PNG)
 
@@ -248,7 +273,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	cp $< $@
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/views $(BUILD)/signoff/$(TOP).early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(ECO_TEST_DIR) $(BUILD)/views $(BUILD)/signoff/$(TOP).early
 
 # scan shift simulation of the placed netlist, four-state reset simulation of the RTL
 include tools/simulation.mk
