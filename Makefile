@@ -140,12 +140,13 @@ test-equivalence: $(PLACED_NETLIST)
 # clock tree, routing and the final views
 CTS_DB := $(FLOW_DIR)/07_cts.odb
 ROUTED_DB := $(FLOW_DIR)/09_detail_route.odb
+ECO_DB := $(FLOW_DIR)/09_eco.odb
 FINAL_DEF := $(FLOW_DIR)/10_finish.def
 FINAL_GDS := $(FLOW_DIR)/10_finish.gds
 FINAL_PNG := $(FLOW_DIR)/10_finish.png
 SIGNOFF_TIMEOUT ?= 7200
 
-.PHONY: cts route gds signoff slack check-final test-check-final antenna-strict
+.PHONY: cts route eco test-eco gds signoff slack check-final test-check-final antenna-strict
 
 cts: $(CTS_DB)
 
@@ -160,10 +161,41 @@ $(FLOW_DIR)/08_global_route.odb: $(CTS_DB) flow/global_route.tcl
 $(ROUTED_DB): $(FLOW_DIR)/08_global_route.odb flow/detail_route.tcl
 	$(call stage,detail_route,$<)
 
+# repair on extracted wires and routing of what it changed, or the routed database as it is
+eco: $(ECO_DB)
+
+$(ECO_DB): $(ROUTED_DB) flow/eco.tcl
+	$(call stage,eco,$<)
+
+ECO_TEST_DIR ?= $(BUILD)/eco_test
+
+# the stage must bring a routed layout with a slowed setup path back to positive slack, routed clean,
+# and stop on a database that it cannot read
+test-eco: $(ROUTED_DB) flow/eco.tcl tests/cases/eco_slow_path.tcl
+	@mkdir -p $(ECO_TEST_DIR)
+	FLOW_DIR=$(ECO_TEST_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_FROM=$(ROUTED_DB) \
+	  $(LAYOUT) tests/cases/eco_slow_path.tcl > $(ECO_TEST_DIR)/09_damaged.log 2>&1 \
+	  || { tail -20 $(ECO_TEST_DIR)/09_damaged.log; exit 1; }
+	FLOW_DIR=$(ECO_TEST_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_FROM=$(ECO_TEST_DIR)/09_damaged.odb \
+	  $(LAYOUT) flow/eco.tcl > $(ECO_TEST_DIR)/09_eco.log 2>&1 || { tail -20 $(ECO_TEST_DIR)/09_eco.log; exit 1; }
+	grep -E "^eco: before setup worst +-[0-9.]+ ns" $(ECO_TEST_DIR)/09_eco.log
+	grep -E "^eco: after setup worst +[0-9.]+ ns" $(ECO_TEST_DIR)/09_eco.log
+	grep -E "^eco: after hold +worst +[0-9.]+ ns" $(ECO_TEST_DIR)/09_eco.log
+	! grep "^eco: no change" $(ECO_TEST_DIR)/09_eco.log
+	grep -E "^eco: [0-9]+ buffers inserted, [0-9]+ removed, [0-9]+ cells resized, [0-9]+ moved, [1-9][0-9]* nets rerouted" \
+	  $(ECO_TEST_DIR)/09_eco.log
+	grep "^eco: router violations 0$$" $(ECO_TEST_DIR)/09_eco.log
+	@mkdir -p $(ECO_TEST_DIR)/truncated
+	head -c 4096 $(ROUTED_DB) > $(ECO_TEST_DIR)/truncated/09_detail_route.odb
+	! FLOW_DIR=$(ECO_TEST_DIR)/truncated FLOW_SDC=$(FLOW_SDC) FLOW_FROM=$(ECO_TEST_DIR)/truncated/09_detail_route.odb \
+	  $(LAYOUT) flow/eco.tcl > $(ECO_TEST_DIR)/truncated/09_eco.log 2>&1
+	! grep "^eco:" $(ECO_TEST_DIR)/truncated/09_eco.log
+	test ! -e $(ECO_TEST_DIR)/truncated/09_eco.odb
+
 gds: $(FINAL_GDS) $(FINAL_PNG)
 
 # fill, the final DEF and netlist, and timing on extracted wires
-$(FINAL_DEF): $(ROUTED_DB) flow/finish.tcl
+$(FINAL_DEF): $(ECO_DB) flow/finish.tcl
 	$(call stage,finish,$<)
 
 $(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
@@ -287,7 +319,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	cp $< $@
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/views $(BUILD)/signoff/$(TOP).early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(ECO_TEST_DIR) $(BUILD)/views $(BUILD)/signoff/$(TOP).early
 
 # scan shift simulation of the placed netlist, four-state reset simulation of the RTL
 include tools/simulation.mk
