@@ -7,6 +7,24 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
+# each port's net takes the port's name, because the netlist writer otherwise joins a port to a repair
+# buffer's net by an assign, and the parasitics of that net then match no net of the netlist
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net getName] eq [$bterm getName]} continue
+  if {[llength [$net getBTerms]] != 1} {
+    error "port [$bterm getName] shares net [$net getName] with another port"
+  }
+  set other [$block findNet [$bterm getName]]
+  if {$other ne "NULL"} {
+    set free_name "internal_[regsub -all {[][]} [$bterm getName] _]"
+    puts "finish: inner net [$other getName] renamed $free_name"
+    $other rename $free_name
+  }
+  puts "finish: net [$net getName] renamed [$bterm getName]"
+  $net rename [$bterm getName]
+}
+
 # final views, written before extraction
 write_def $flow_dir/10_finish.def
 write_verilog $flow_dir/10_finish.v
