@@ -202,11 +202,21 @@ test-check-final: $(FINAL_DEF)
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_SDC := constraints/$(TOP).views.sdc
 FINAL_DB := $(FLOW_DIR)/10_finish.odb
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .pins .v _slow.spef _fast.spef .gds)
+MODES := func ring shift
+CORNERS := slow fast
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .pins .v _slow.spef _fast.spef .gds) \
+  $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
+STAMP := $(VIEWS_DIR)/stamp
 
-.PHONY: views
+.PHONY: views FORCE
 
-views: $(VIEWS)
+views: $(VIEWS) $(VIEWS_DIR)/$(TOP).manifest
+
+# the commit and layout run that every view names, rewritten only when it changes
+$(STAMP): $(FINAL_DEF) FORCE
+	@mkdir -p $(VIEWS_DIR)
+	@sh scripts/view_stamp.sh $(FINAL_DEF) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # one session for each corner, with that corner's libraries and parasitics alone
 define view
@@ -214,31 +224,48 @@ define view
 	FLOW_DIR=$(FLOW_DIR) FLOW_FROM=$(FINAL_DB) FLOW_SDC=$(VIEWS_SDC) VIEW_CORNER=$(1) \
 	  VIEW_LIB=$(VIEWS_DIR)/$(TOP)_$(1).lib $(if $(2),VIEW_LEF=$(2)) \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
+	sed -i "1i /* $$(cat $(STAMP)) */" $(VIEWS_DIR)/$(TOP)_$(1).lib
 endef
 
-$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef &: $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(VIEWS_SDC)
+$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef &: $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(VIEWS_SDC) $(STAMP)
 	$(call view,slow,$(VIEWS_DIR)/$(TOP).lef)
+	sed -i "1i # $$(cat $(STAMP))" $(VIEWS_DIR)/$(TOP).lef
 
-$(VIEWS_DIR)/$(TOP)_fast.lib: $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(VIEWS_SDC)
+$(VIEWS_DIR)/$(TOP)_fast.lib: $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(VIEWS_SDC) $(STAMP)
 	$(call view,fast)
 
-$(VIEWS_DIR)/$(TOP).pins: $(FINAL_DEF) scripts/pin_order.tcl
+$(VIEWS_DIR)/$(TOP).pins: $(FINAL_DEF) scripts/pin_order.tcl $(STAMP)
 	@mkdir -p $(VIEWS_DIR)
 	DEF=$< PINS=$@ openroad -no_splash -exit scripts/pin_order.tcl > $(VIEWS_DIR)/pins.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/pins.log; exit 1; }
+	sed -i "1i # $$(cat $(STAMP))" $@
 
 # the finish stage writes the netlist and the SPEF of each corner with the final DEF
-$(VIEWS_DIR)/$(TOP).v: $(FINAL_DEF)
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_DIR)/10_finish.v $@
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_DEF) $(STAMP)
+	{ echo "// $$(cat $(STAMP))"; cat $(FLOW_DIR)/10_finish.v; } > $@
 
-$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DEF)
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_DIR)/10_finish.$*.spef $@
+$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DEF) $(STAMP)
+	{ echo "// $$(cat $(STAMP))"; cat $(FLOW_DIR)/10_finish.$*.spef; } > $@
 
+# GDS carries no comment, so the manifest names it with the others
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).manifest: $(VIEWS) $(STAMP)
+	{ cat $(STAMP); cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS)); } > $@
+
+# chip SDC of each mode, from the sign-off SDC, with the budgets moved to the clock pin by the mean
+# register arrival of each corner
+$(VIEWS_DIR)/arrival_%.txt: $(FINAL_DEF) scripts/clock_arrival.tcl scripts/sta_design.tcl $(VIEWS_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	CORNER=$* NETLIST=$(FLOW_DIR)/10_finish.v SPEF=$(FLOW_DIR)/10_finish.$*.spef SDC=$(VIEWS_SDC) OUT=$@ \
+	  sta -no_splash -exit scripts/clock_arrival.tcl > $(VIEWS_DIR)/arrival_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/arrival_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc scripts/chip_sdc.py $(STAMP) $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt)
+	$(PYTHON_EXE) scripts/chip_sdc.py $< $(STAMP) $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt) > $@.new
+	mv $@.new $@
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/views $(BUILD)/signoff/$(TOP).early
