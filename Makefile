@@ -267,6 +267,47 @@ $(VIEWS_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc scripts/chip_sdc.py $(STAMP)
 	$(PYTHON_EXE) scripts/chip_sdc.py $< $(STAMP) $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt) > $@.new
 	mv $@.new $@
 
+# views against the final layout: pins, supplies, obstructions and pin order, the Liberty models' arcs and
+# limits, and each chip SDC read on the netlist without a warning
+VIEW_CHECK_DIR := $(VIEWS_DIR)/check
+SDC_READS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEW_CHECK_DIR)/read.$(mode).$(corner).log))
+
+.PHONY: check-views test-check-views
+
+check-views: $(VIEWS) $(SDC_READS) scripts/check_views.tcl scripts/check_liberty.py
+	@mkdir -p $(VIEW_CHECK_DIR)
+	DEF=$(FINAL_DEF) LEF=$(VIEWS_DIR)/$(TOP).lef PINS=$(VIEWS_DIR)/$(TOP).pins \
+	  openroad -no_splash -exit scripts/check_views.tcl > $(VIEW_CHECK_DIR)/views.log 2>&1 \
+	  || { grep "^FAIL\|Error" $(VIEW_CHECK_DIR)/views.log; exit 1; }
+	grep "^PASS\|^views check passed" $(VIEW_CHECK_DIR)/views.log
+	$(PYTHON_EXE) scripts/check_liberty.py $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+	cat $(SDC_READS)
+
+$(VIEW_CHECK_DIR)/read.%.log: $(VIEWS_DIR)/$(TOP).v $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc) \
+    scripts/read_sdc.tcl scripts/sta_design.tcl
+	@mkdir -p $(VIEW_CHECK_DIR)
+	CORNER=$(word 2,$(subst ., ,$*)) NETLIST=$< SDC=$(VIEWS_DIR)/$(TOP).$(word 1,$(subst ., ,$*)).sdc \
+	  sta -no_splash -exit scripts/read_sdc.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	! grep -i "warning\|error" $@.new
+	grep -q "^read " $@.new
+	mv $@.new $@
+
+# the checks must refuse an abstract with one pin moved by a pin pitch, a model without a hold arc and an SDC
+# that names a port the slice does not have
+test-check-views: $(VIEWS) scripts/check_views.tcl scripts/check_liberty.py scripts/read_sdc.tcl
+	@mkdir -p $(VIEW_CHECK_DIR)/broken
+	$(PYTHON_EXE) tests/cases/check_views_moved_pin.py $(VIEWS_DIR)/$(TOP).lef $(VIEW_CHECK_DIR)/broken/moved_pin.lef ring_in 4.8
+	! DEF=$(FINAL_DEF) LEF=$(VIEW_CHECK_DIR)/broken/moved_pin.lef PINS=$(VIEWS_DIR)/$(TOP).pins \
+	  openroad -no_splash -exit scripts/check_views.tcl > $(VIEW_CHECK_DIR)/broken/moved_pin.log 2>&1
+	grep "^FAIL  pins .*ring_in: DEF Metal2" $(VIEW_CHECK_DIR)/broken/moved_pin.log
+	$(PYTHON_EXE) tests/cases/check_liberty_no_hold.py $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEW_CHECK_DIR)/broken/no_hold.lib ev_valid
+	! $(PYTHON_EXE) scripts/check_liberty.py $(VIEW_CHECK_DIR)/broken/no_hold.lib > $(VIEW_CHECK_DIR)/broken/no_hold.log
+	grep "^FAIL  liberty .*ev_valid: no setup and hold against core_clk" $(VIEW_CHECK_DIR)/broken/no_hold.log
+	sed 's/get_ports ring_in/get_ports ring_input/' $(VIEWS_DIR)/$(TOP).ring.sdc > $(VIEW_CHECK_DIR)/broken/ring_input.sdc
+	CORNER=slow NETLIST=$(VIEWS_DIR)/$(TOP).v SDC=$(VIEW_CHECK_DIR)/broken/ring_input.sdc \
+	  sta -no_splash -exit scripts/read_sdc.tcl > $(VIEW_CHECK_DIR)/broken/ring_input.log 2>&1
+	grep -i "warning.*ring_input" $(VIEW_CHECK_DIR)/broken/ring_input.log
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/views $(BUILD)/signoff/$(TOP).early
 
