@@ -272,7 +272,7 @@ $(VIEWS_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc scripts/chip_sdc.py $(STAMP)
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 SDC_READS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEW_CHECK_DIR)/read.$(mode).$(corner).log))
 
-.PHONY: check-views test-check-views
+.PHONY: check-views test-check-views check-view-timing test-check-view-timing
 
 check-views: $(VIEWS) $(SDC_READS) scripts/check_views.tcl scripts/check_liberty.py
 	@mkdir -p $(VIEW_CHECK_DIR)
@@ -307,6 +307,44 @@ test-check-views: $(VIEWS) scripts/check_views.tcl scripts/check_liberty.py scri
 	CORNER=slow NETLIST=$(VIEWS_DIR)/$(TOP).v SDC=$(VIEW_CHECK_DIR)/broken/ring_input.sdc \
 	  sta -no_splash -exit scripts/read_sdc.tcl > $(VIEW_CHECK_DIR)/broken/ring_input.log 2>&1
 	grep -i "warning.*ring_input" $(VIEW_CHECK_DIR)/broken/ring_input.log
+
+# worst port slacks of each group: the Liberty models under a top against the routed netlist with its SPEF,
+# both with the chip SDC, one corner for each session
+TIMED_MODES := func ring
+VIEW_SLACK_TOLERANCE_PS ?= 10
+PORT_SLACK_CASES := $(foreach mode,$(TIMED_MODES),$(foreach corner,$(CORNERS),$(mode).$(corner)))
+STA_CLEAN = || { tail -20 $(1); exit 1; }; ! grep -i "warning\|error" $(1)
+
+define port_slack
+$(VIEW_CHECK_DIR)/model.$(1).$(2).slack: $(VIEWS_DIR)/$(TOP)_$(2).lib $(VIEWS_DIR)/$(TOP).$(1).sdc tests/views/slice_top.v \
+    scripts/port_slack.tcl scripts/sta_design.tcl
+	@mkdir -p $(VIEW_CHECK_DIR)
+	CORNER=$(2) MODEL=$$< WRAPPER=tests/views/slice_top.v SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc OUT=$$@ \
+	  sta -no_splash -exit scripts/port_slack.tcl > $$(basename $$@).log 2>&1 $$(call STA_CLEAN,$$(basename $$@).log)
+
+$(VIEW_CHECK_DIR)/layout.$(1).$(2).slack: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_DIR)/$(TOP).$(1).sdc \
+    scripts/port_slack.tcl scripts/sta_design.tcl
+	@mkdir -p $(VIEW_CHECK_DIR)
+	CORNER=$(2) NETLIST=$$< SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc OUT=$$@ \
+	  sta -no_splash -exit scripts/port_slack.tcl > $$(basename $$@).log 2>&1 $$(call STA_CLEAN,$$(basename $$@).log)
+endef
+$(foreach mode,$(TIMED_MODES),$(foreach corner,$(CORNERS),$(eval $(call port_slack,$(mode),$(corner)))))
+
+check-view-timing: $(foreach case,$(PORT_SLACK_CASES),$(VIEW_CHECK_DIR)/model.$(case).slack $(VIEW_CHECK_DIR)/layout.$(case).slack)
+	$(PYTHON_EXE) scripts/compare_port_slack.py $(VIEW_SLACK_TOLERANCE_PS) $(VIEW_CHECK_DIR) $(PORT_SLACK_CASES) \
+	  > $(VIEW_CHECK_DIR)/port_slack.txt; status=$$?; cat $(VIEW_CHECK_DIR)/port_slack.txt; exit $$status
+
+# the comparison must refuse a slow model whose rec_valid is 50 ps late
+test-check-view-timing: $(VIEW_CHECK_DIR)/layout.func.slow.slack $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).func.sdc
+	@mkdir -p $(VIEW_CHECK_DIR)/late_output
+	$(PYTHON_EXE) tests/cases/port_slack_slow_output.py $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEW_CHECK_DIR)/late_output/model.lib rec_valid 0.05
+	cp $(VIEW_CHECK_DIR)/layout.func.slow.slack $(VIEW_CHECK_DIR)/late_output/
+	CORNER=slow MODEL=$(VIEW_CHECK_DIR)/late_output/model.lib WRAPPER=tests/views/slice_top.v SDC=$(VIEWS_DIR)/$(TOP).func.sdc \
+	  OUT=$(VIEW_CHECK_DIR)/late_output/model.func.slow.slack sta -no_splash -exit scripts/port_slack.tcl
+	! $(PYTHON_EXE) scripts/compare_port_slack.py $(VIEW_SLACK_TOLERANCE_PS) $(VIEW_CHECK_DIR)/late_output func.slow \
+	  > $(VIEW_CHECK_DIR)/late_output/compare.log
+	grep "^func   slow   rec_out .* !" $(VIEW_CHECK_DIR)/late_output/compare.log
+	grep "^FAIL port slacks" $(VIEW_CHECK_DIR)/late_output/compare.log
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/views $(BUILD)/signoff/$(TOP).early
