@@ -207,6 +207,8 @@ CORNERS := slow fast
 VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .pins .v _slow.spef _fast.spef .gds) \
   $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
 STAMP := $(VIEWS_DIR)/stamp
+# an OpenSTA session passes only without a warning, since an unmatched name or an unannotated pin is one
+STA_CLEAN = || { tail -20 $(1); exit 1; }; ! grep -i "warning\|error" $(1)
 
 .PHONY: views FORCE
 
@@ -259,9 +261,9 @@ $(VIEWS_DIR)/$(TOP).manifest: $(VIEWS) $(STAMP)
 # register arrival of each corner
 $(VIEWS_DIR)/arrival_%.txt: $(FINAL_DEF) scripts/clock_arrival.tcl scripts/sta_design.tcl $(VIEWS_SDC)
 	@mkdir -p $(VIEWS_DIR)
-	CORNER=$* NETLIST=$(FLOW_DIR)/10_finish.v SPEF=$(FLOW_DIR)/10_finish.$*.spef SDC=$(VIEWS_SDC) OUT=$@ \
-	  sta -no_splash -exit scripts/clock_arrival.tcl > $(VIEWS_DIR)/arrival_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/arrival_$*.log; exit 1; }
+	CORNER=$* NETLIST=$(FLOW_DIR)/10_finish.v SPEF=$(FLOW_DIR)/10_finish.$*.spef SDC=$(VIEWS_SDC) OUT=$@.new \
+	  sta -no_splash -exit scripts/clock_arrival.tcl > $(VIEWS_DIR)/arrival_$*.log 2>&1 $(call STA_CLEAN,$(VIEWS_DIR)/arrival_$*.log)
+	mv $@.new $@
 
 $(VIEWS_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc scripts/chip_sdc.py $(STAMP) $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt)
 	$(PYTHON_EXE) scripts/chip_sdc.py $< $(STAMP) $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt) > $@.new
@@ -313,20 +315,21 @@ test-check-views: $(VIEWS) scripts/check_views.tcl scripts/check_liberty.py scri
 TIMED_MODES := func ring
 VIEW_SLACK_TOLERANCE_PS ?= 10
 PORT_SLACK_CASES := $(foreach mode,$(TIMED_MODES),$(foreach corner,$(CORNERS),$(mode).$(corner)))
-STA_CLEAN = || { tail -20 $(1); exit 1; }; ! grep -i "warning\|error" $(1)
 
 define port_slack
 $(VIEW_CHECK_DIR)/model.$(1).$(2).slack: $(VIEWS_DIR)/$(TOP)_$(2).lib $(VIEWS_DIR)/$(TOP).$(1).sdc tests/views/slice_top.v \
     scripts/port_slack.tcl scripts/sta_design.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)
-	CORNER=$(2) MODEL=$$< WRAPPER=tests/views/slice_top.v SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc OUT=$$@ \
+	CORNER=$(2) MODEL=$$< WRAPPER=tests/views/slice_top.v SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc OUT=$$@.new \
 	  sta -no_splash -exit scripts/port_slack.tcl > $$(basename $$@).log 2>&1 $$(call STA_CLEAN,$$(basename $$@).log)
+	mv $$@.new $$@
 
 $(VIEW_CHECK_DIR)/layout.$(1).$(2).slack: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_DIR)/$(TOP).$(1).sdc \
     scripts/port_slack.tcl scripts/sta_design.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)
-	CORNER=$(2) NETLIST=$$< SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc OUT=$$@ \
+	CORNER=$(2) NETLIST=$$< SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc OUT=$$@.new \
 	  sta -no_splash -exit scripts/port_slack.tcl > $$(basename $$@).log 2>&1 $$(call STA_CLEAN,$$(basename $$@).log)
+	mv $$@.new $$@
 endef
 $(foreach mode,$(TIMED_MODES),$(foreach corner,$(CORNERS),$(eval $(call port_slack,$(mode),$(corner)))))
 
