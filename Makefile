@@ -280,11 +280,23 @@ test-check-final: $(FINAL_DEF)
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_SDC := constraints/$(TOP).views.sdc
 FINAL_DB := $(FLOW_DIR)/10_finish.odb
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .pins .v _slow.spef _fast.spef .gds)
+MODES := func ring shift
+CORNERS := slow fast
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .pins .v _slow.spef _fast.spef .gds) \
+  $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
+STAMP := $(VIEWS_DIR)/stamp
+# an OpenSTA session passes only without a warning, since an unmatched name or an unannotated pin is one
+STA_CLEAN = || { tail -20 $(1); exit 1; }; ! grep -i "warning\|error" $(1)
 
-.PHONY: views
+.PHONY: views FORCE
 
-views: $(VIEWS)
+views: $(VIEWS) $(VIEWS_DIR)/$(TOP).manifest
+
+# the commit and layout run that every view names, rewritten only when it changes
+$(STAMP): $(FINAL_DEF) FORCE
+	@mkdir -p $(VIEWS_DIR)
+	@sh scripts/view_stamp.sh $(FINAL_DEF) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # one session for each corner, with that corner's libraries and parasitics alone
 define view
@@ -292,31 +304,128 @@ define view
 	FLOW_DIR=$(FLOW_DIR) FLOW_FROM=$(FINAL_DB) FLOW_SDC=$(VIEWS_SDC) VIEW_CORNER=$(1) \
 	  VIEW_LIB=$(VIEWS_DIR)/$(TOP)_$(1).lib $(if $(2),VIEW_LEF=$(2)) \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
+	sed -i "1i /* $$(cat $(STAMP)) */" $(VIEWS_DIR)/$(TOP)_$(1).lib
 endef
 
-$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef &: $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(VIEWS_SDC)
+$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef &: $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(VIEWS_SDC) $(STAMP)
 	$(call view,slow,$(VIEWS_DIR)/$(TOP).lef)
+	sed -i "1i # $$(cat $(STAMP))" $(VIEWS_DIR)/$(TOP).lef
 
-$(VIEWS_DIR)/$(TOP)_fast.lib: $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(VIEWS_SDC)
+$(VIEWS_DIR)/$(TOP)_fast.lib: $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(VIEWS_SDC) $(STAMP)
 	$(call view,fast)
 
-$(VIEWS_DIR)/$(TOP).pins: $(FINAL_DEF) scripts/pin_order.tcl
+$(VIEWS_DIR)/$(TOP).pins: $(FINAL_DEF) scripts/pin_order.tcl $(STAMP)
 	@mkdir -p $(VIEWS_DIR)
 	DEF=$< PINS=$@ openroad -no_splash -exit scripts/pin_order.tcl > $(VIEWS_DIR)/pins.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/pins.log; exit 1; }
+	sed -i "1i # $$(cat $(STAMP))" $@
 
 # the finish stage writes the netlist and the SPEF of each corner with the final DEF
-$(VIEWS_DIR)/$(TOP).v: $(FINAL_DEF)
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_DIR)/10_finish.v $@
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_DEF) $(STAMP)
+	{ echo "// $$(cat $(STAMP))"; cat $(FLOW_DIR)/10_finish.v; } > $@
 
-$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DEF)
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_DIR)/10_finish.$*.spef $@
+$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DEF) $(STAMP)
+	{ echo "// $$(cat $(STAMP))"; cat $(FLOW_DIR)/10_finish.$*.spef; } > $@
 
+# GDS carries no comment, so the manifest names it with the others
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).manifest: $(VIEWS) $(STAMP)
+	{ cat $(STAMP); cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS)); } > $@
+
+# chip SDC of each mode, from the sign-off SDC, with the budgets moved to the clock pin by the mean
+# register arrival of each corner
+$(VIEWS_DIR)/arrival_%.txt: $(FINAL_DEF) scripts/clock_arrival.tcl scripts/sta_design.tcl $(VIEWS_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	CORNER=$* NETLIST=$(FLOW_DIR)/10_finish.v SPEF=$(FLOW_DIR)/10_finish.$*.spef SDC=$(VIEWS_SDC) OUT=$@.new \
+	  sta -no_splash -exit scripts/clock_arrival.tcl > $(VIEWS_DIR)/arrival_$*.log 2>&1 $(call STA_CLEAN,$(VIEWS_DIR)/arrival_$*.log)
+	mv $@.new $@
+
+$(VIEWS_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc scripts/chip_sdc.py $(STAMP) $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt)
+	$(PYTHON_EXE) scripts/chip_sdc.py $< $(STAMP) $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt) > $@.new
+	mv $@.new $@
+
+# views against the final layout: pins, supplies, obstructions and pin order, the Liberty models' arcs and
+# limits, and each chip SDC read on the netlist without a warning
+VIEW_CHECK_DIR := $(VIEWS_DIR)/check
+SDC_READS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEW_CHECK_DIR)/read.$(mode).$(corner).log))
+
+.PHONY: check-views test-check-views check-view-timing test-check-view-timing
+
+check-views: $(VIEWS) $(SDC_READS) scripts/check_views.tcl scripts/check_liberty.py
+	@mkdir -p $(VIEW_CHECK_DIR)
+	DEF=$(FINAL_DEF) LEF=$(VIEWS_DIR)/$(TOP).lef PINS=$(VIEWS_DIR)/$(TOP).pins \
+	  openroad -no_splash -exit scripts/check_views.tcl > $(VIEW_CHECK_DIR)/views.log 2>&1 \
+	  || { grep "^FAIL\|Error" $(VIEW_CHECK_DIR)/views.log; exit 1; }
+	grep "^PASS\|^views check passed" $(VIEW_CHECK_DIR)/views.log
+	$(PYTHON_EXE) scripts/check_liberty.py $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+	cat $(SDC_READS)
+
+$(VIEW_CHECK_DIR)/read.%.log: $(VIEWS_DIR)/$(TOP).v $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc) \
+    scripts/read_sdc.tcl scripts/sta_design.tcl
+	@mkdir -p $(VIEW_CHECK_DIR)
+	CORNER=$(word 2,$(subst ., ,$*)) NETLIST=$< SDC=$(VIEWS_DIR)/$(TOP).$(word 1,$(subst ., ,$*)).sdc \
+	  sta -no_splash -exit scripts/read_sdc.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	! grep -i "warning\|error" $@.new
+	grep -q "^read " $@.new
+	mv $@.new $@
+
+# the checks must refuse an abstract with one pin moved by a pin pitch, a model without a hold arc and an SDC
+# that names a port the slice does not have
+test-check-views: $(VIEWS) scripts/check_views.tcl scripts/check_liberty.py scripts/read_sdc.tcl
+	@mkdir -p $(VIEW_CHECK_DIR)/broken
+	$(PYTHON_EXE) tests/cases/check_views_moved_pin.py $(VIEWS_DIR)/$(TOP).lef $(VIEW_CHECK_DIR)/broken/moved_pin.lef ring_in 4.8
+	! DEF=$(FINAL_DEF) LEF=$(VIEW_CHECK_DIR)/broken/moved_pin.lef PINS=$(VIEWS_DIR)/$(TOP).pins \
+	  openroad -no_splash -exit scripts/check_views.tcl > $(VIEW_CHECK_DIR)/broken/moved_pin.log 2>&1
+	grep "^FAIL  pins .*ring_in: DEF Metal2" $(VIEW_CHECK_DIR)/broken/moved_pin.log
+	$(PYTHON_EXE) tests/cases/check_liberty_no_hold.py $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEW_CHECK_DIR)/broken/no_hold.lib ev_valid
+	! $(PYTHON_EXE) scripts/check_liberty.py $(VIEW_CHECK_DIR)/broken/no_hold.lib > $(VIEW_CHECK_DIR)/broken/no_hold.log
+	grep "^FAIL  liberty .*ev_valid: no setup and hold against core_clk" $(VIEW_CHECK_DIR)/broken/no_hold.log
+	sed 's/get_ports ring_in/get_ports ring_input/' $(VIEWS_DIR)/$(TOP).ring.sdc > $(VIEW_CHECK_DIR)/broken/ring_input.sdc
+	CORNER=slow NETLIST=$(VIEWS_DIR)/$(TOP).v SDC=$(VIEW_CHECK_DIR)/broken/ring_input.sdc \
+	  sta -no_splash -exit scripts/read_sdc.tcl > $(VIEW_CHECK_DIR)/broken/ring_input.log 2>&1
+	grep -i "warning.*ring_input" $(VIEW_CHECK_DIR)/broken/ring_input.log
+
+# worst port slacks of each group: the Liberty models under a top against the routed netlist with its SPEF,
+# both with the chip SDC, one corner for each session
+TIMED_MODES := func ring
+VIEW_SLACK_TOLERANCE_PS ?= 10
+PORT_SLACK_CASES := $(foreach mode,$(TIMED_MODES),$(foreach corner,$(CORNERS),$(mode).$(corner)))
+
+define port_slack
+$(VIEW_CHECK_DIR)/model.$(1).$(2).slack: $(VIEWS_DIR)/$(TOP)_$(2).lib $(VIEWS_DIR)/$(TOP).$(1).sdc tests/views/slice_top.v \
+    scripts/port_slack.tcl scripts/sta_design.tcl
+	@mkdir -p $(VIEW_CHECK_DIR)
+	CORNER=$(2) MODEL=$$< WRAPPER=tests/views/slice_top.v SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc OUT=$$@.new \
+	  sta -no_splash -exit scripts/port_slack.tcl > $$(basename $$@).log 2>&1 $$(call STA_CLEAN,$$(basename $$@).log)
+	mv $$@.new $$@
+
+$(VIEW_CHECK_DIR)/layout.$(1).$(2).slack: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_DIR)/$(TOP).$(1).sdc \
+    scripts/port_slack.tcl scripts/sta_design.tcl
+	@mkdir -p $(VIEW_CHECK_DIR)
+	CORNER=$(2) NETLIST=$$< SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc OUT=$$@.new \
+	  sta -no_splash -exit scripts/port_slack.tcl > $$(basename $$@).log 2>&1 $$(call STA_CLEAN,$$(basename $$@).log)
+	mv $$@.new $$@
+endef
+$(foreach mode,$(TIMED_MODES),$(foreach corner,$(CORNERS),$(eval $(call port_slack,$(mode),$(corner)))))
+
+check-view-timing: $(foreach case,$(PORT_SLACK_CASES),$(VIEW_CHECK_DIR)/model.$(case).slack $(VIEW_CHECK_DIR)/layout.$(case).slack)
+	$(PYTHON_EXE) scripts/compare_port_slack.py $(VIEW_SLACK_TOLERANCE_PS) $(VIEW_CHECK_DIR) $(PORT_SLACK_CASES) \
+	  > $(VIEW_CHECK_DIR)/port_slack.txt; status=$$?; cat $(VIEW_CHECK_DIR)/port_slack.txt; exit $$status
+
+# the comparison must refuse a slow model whose rec_valid is 50 ps late
+test-check-view-timing: $(VIEW_CHECK_DIR)/layout.func.slow.slack $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).func.sdc
+	@mkdir -p $(VIEW_CHECK_DIR)/late_output
+	$(PYTHON_EXE) tests/cases/port_slack_slow_output.py $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEW_CHECK_DIR)/late_output/model.lib rec_valid 0.05
+	cp $(VIEW_CHECK_DIR)/layout.func.slow.slack $(VIEW_CHECK_DIR)/late_output/
+	CORNER=slow MODEL=$(VIEW_CHECK_DIR)/late_output/model.lib WRAPPER=tests/views/slice_top.v SDC=$(VIEWS_DIR)/$(TOP).func.sdc \
+	  OUT=$(VIEW_CHECK_DIR)/late_output/model.func.slow.slack sta -no_splash -exit scripts/port_slack.tcl
+	! $(PYTHON_EXE) scripts/compare_port_slack.py $(VIEW_SLACK_TOLERANCE_PS) $(VIEW_CHECK_DIR)/late_output func.slow \
+	  > $(VIEW_CHECK_DIR)/late_output/compare.log
+	grep "^func   slow   rec_out .* !" $(VIEW_CHECK_DIR)/late_output/compare.log
+	grep "^FAIL port slacks" $(VIEW_CHECK_DIR)/late_output/compare.log
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(ECO_TEST_DIR) $(BUILD)/views $(BUILD)/signoff/$(TOP).early
