@@ -6,3 +6,6 @@ SIMULATE = timeout $(SIM_TIMEOUT) $(POPPY) sim --top tb --seed $(SIM_SEED) --thr
 # netlists run without the cells' timing paths and checks
 SIMULATE_NETLIST = timeout $(SIM_TIMEOUT) $(POPPY) sim --top tb --seed $(SIM_SEED) --threads $(TOOL_THREADS) \
   -nospecify -f
+# netlists with the delays and timing checks of an SDF file, see simulate_sdf.sh
+SIMULATE_SDF = env SIM_TIMEOUT=$(SIM_TIMEOUT) SIM_SEED=$(SIM_SEED) TOOL_THREADS=$(TOOL_THREADS) POPPY=$(POPPY) \
+  sh tools/simulate_sdf.sh
