@@ -241,7 +241,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	cp $< $@
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/views $(BUILD)/signoff/$(TOP).early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/views $(BUILD)/signoff/$(TOP).early $(SDF_DIR)
 
 # scan shift simulation of the placed netlist, four-state reset simulation of the RTL
 include tools/simulation.mk
@@ -288,3 +288,17 @@ test-reset-sim: design.json tests/reset/reset_tb.sv
 	! SIMULATE="$(SIMULATE)" PYTHON_EXE=$(SIM_PYTHON) \
 	  sh scripts/reset_sim.sh $(RESET_SIM_DIR)/valid_no_reset $(RESET_SIM_DIR)/valid_no_reset/record_tx.sv
 	grep "both resets: rec_valid is unknown" $(RESET_SIM_DIR)/valid_no_reset/sim.log
+
+# cell and wire delays of the routed layout, one corner a session
+SDF_DIR ?= $(BUILD)/sdf
+SDF_CORNERS := slow fast
+
+.PHONY: sdf
+
+sdf: $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(TOP)_$(corner).sdf)
+
+$(SDF_DIR)/$(TOP)_%.sdf $(SDF_DIR)/$(TOP)_%.port_timing: $(FINAL_DEF) scripts/write_sdf.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
+	@mkdir -p $(SDF_DIR)
+	FLOW_DIR=$(FLOW_DIR) FLOW_FROM=$(FINAL_DB) FLOW_SDC=$(FLOW_SDC) SDF_CORNER=$* SDF=$(SDF_DIR)/$(TOP)_$*.sdf \
+	  SDF_PORT_TIMING=$(SDF_DIR)/$(TOP)_$*.port_timing $(LAYOUT) scripts/write_sdf.tcl > $(SDF_DIR)/write_sdf_$*.log 2>&1 \
+	  || { tail -20 $(SDF_DIR)/write_sdf_$*.log; exit 1; }
