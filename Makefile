@@ -241,7 +241,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	cp $< $@
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/views $(BUILD)/signoff/$(TOP).early $(SDF_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/views $(BUILD)/signoff/$(TOP).early $(SDF_DIR) $(RESET_SDF_DIR)
 
 # scan shift simulation of the placed netlist, four-state reset simulation of the RTL
 include tools/simulation.mk
@@ -293,7 +293,7 @@ test-reset-sim: design.json tests/reset/reset_tb.sv
 SDF_DIR ?= $(BUILD)/sdf
 SDF_CORNERS := slow fast
 
-.PHONY: sdf
+.PHONY: sdf reset-sdf-sim test-reset-sdf-sim
 
 sdf: $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(TOP)_$(corner).sdf)
 
@@ -302,3 +302,24 @@ $(SDF_DIR)/$(TOP)_%.sdf $(SDF_DIR)/$(TOP)_%.port_timing: $(FINAL_DEF) scripts/wr
 	FLOW_DIR=$(FLOW_DIR) FLOW_FROM=$(FINAL_DB) FLOW_SDC=$(FLOW_SDC) SDF_CORNER=$* SDF=$(SDF_DIR)/$(TOP)_$*.sdf \
 	  SDF_PORT_TIMING=$(SDF_DIR)/$(TOP)_$*.port_timing $(LAYOUT) scripts/write_sdf.tcl > $(SDF_DIR)/write_sdf_$*.log 2>&1 \
 	  || { tail -20 $(SDF_DIR)/write_sdf_$*.log; exit 1; }
+
+# the bench's core and ring reset tests on the routed netlist, at CORNER
+CORNER ?= slow
+RESET_SDF_DIR ?= $(BUILD)/reset_sdf
+RESET_SDF_TESTS ?= core_reset ring_reset
+
+define reset_sdf_sim
+	SIMULATE_SDF="$(SIMULATE_SDF)" PYTHON_EXE=$(SIM_PYTHON) sh scripts/reset_sdf_sim.sh $(1) $(2) \
+	  $(SDF_DIR)/$(TOP)_$(CORNER).port_timing $(CORNER) $(3) $(4)
+endef
+
+reset-sdf-sim: $(FINAL_NETLIST) $(SDF_DIR)/$(TOP)_$(CORNER).sdf tests/sdf/port_timing.sv
+	$(call reset_sdf_sim,$(FINAL_NETLIST),$(SDF_DIR)/$(TOP)_$(CORNER).sdf,$(RESET_SDF_DIR)/$(CORNER),$(RESET_SDF_TESTS))
+
+# the check must fail when the bridge's acknowledge reaches the ring 100 ns late, so that a write done
+# just before a short core reset is reported as failed
+test-reset-sdf-sim: $(FINAL_NETLIST) $(SDF_DIR)/$(TOP)_$(CORNER).sdf tests/sdf/port_timing.sv
+	@mkdir -p $(RESET_SDF_DIR)/late_ack
+	$(SIM_PYTHON) tests/cases/reset_sdf_late_ack.py $(SDF_DIR)/$(TOP)_$(CORNER).sdf $(RESET_SDF_DIR)/late_ack/late_ack.sdf
+	! $(call reset_sdf_sim,$(FINAL_NETLIST),$(RESET_SDF_DIR)/late_ack/late_ack.sdf,$(RESET_SDF_DIR)/late_ack,core_reset)
+	grep "short core reset .*: write of [A-Z]* failed but [A-Z]* reads" $(RESET_SDF_DIR)/late_ack/core_reset/verdict.txt
