@@ -27,6 +27,7 @@ module l2t_tb;
   localparam int FLAG_GAP = 2;
   localparam int FLAG_INTERVAL = 4;
   localparam int FLAG_STOPPED = 8;
+  localparam real RESET_TO_OUTPUT_NS = 10.0;
 
   // ports
   logic core_clk;
@@ -73,6 +74,7 @@ module l2t_tb;
   string test_name;
   real core_period;
   real ring_period;
+  realtime core_reset_fall;
   int seed;
 
   initial begin
@@ -154,10 +156,14 @@ module l2t_tb;
     events_checked = 0;
   end
 
+  // rec_valid may fall up to RESET_TO_OUTPUT_NS after core_rst_n, through the reset synchronizer and its tree
+  always @(negedge core_rst_n) core_reset_fall = $realtime;
+
   always @(negedge core_clk) begin
     if (monitor_on) begin
       if (!core_rst_n) begin
-        if (rec_valid !== 1'b0) fail("rec_valid set during core reset");
+        if (rec_valid !== 1'b0 && $realtime - core_reset_fall >= RESET_TO_OUTPUT_NS)
+          fail("rec_valid set during core reset");
         in_record = 0;
       end else if (rec_valid !== 1'b1) begin
         if (rec_valid !== 1'b0 || rec_start !== 1'b0 || rec_end !== 1'b0 || rec_data !== 64'd0)
@@ -1422,6 +1428,7 @@ module l2t_tb;
     expect_rejects = 0;
     repeat (4) @(negedge ring_clk);
     #2.1;
+    @(negedge core_clk);
     core_rst_n = 1;
     first_event_after_reset();
     wait_records();
