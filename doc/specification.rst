@@ -356,7 +356,7 @@ The reset ports, their synchronizers and the edge at which each port accepts its
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A core reset clears the event path at once, in whatever state it is. An event in reception is forgotten, and events in matching or in the network lose their records. A record in progress is cut off as ``rec_valid`` falls with the reset, and the merger discards the partial record because it has no ``rec_end``. The status counters clear. ``CONTROL``, the config registers and the SRAM contents are kept, because the configuration reset is not asserted.
+A core reset clears the event path within 10 ns of ``core_rst_n`` falling, in whatever state it is. An event in reception is forgotten, and events in matching or in the network lose their records. A record in progress is cut off as ``rec_valid`` falls, and the merger discards the partial record because it has no ``rec_end``. The status counters clear. ``CONTROL``, the config registers and the SRAM contents are kept, because the configuration reset is not asserted.
 
 If the reset arrives in mid-event, the sender may go on with the remaining beats of that event. They arrive without a start marker and are ignored, and they set ``ERROR_FLAGS.framing`` in the freshly cleared status. A sender that resets the slice with the stream should expect this flag.
 
@@ -652,12 +652,45 @@ The grid has three layers, fed from the block's supply pins on TopMetal1.
      - use
    * - Metal1
      - horizontal
-     - follow-pins along every standard-cell row
+     - follow-pins along every standard-cell row, 0.44 um
    * - Metal5
      - horizontal
      - straps across every SRAM that meet its vertical Metal4 supply pins (``VDD!``, ``VSS!`` and ``VDDARRAY!``, the last joined to VDD)
    * - TopMetal1
      - vertical
-     - straps that are the block's supply pins, joined to the Metal5 straps over the SRAMs and by via stacks to the Metal1 rails
+     - straps of 2.2 um that are the block's supply pins, one VSS and one VDD strap 22.2 um apart in each set and a set every 200 um, joined to the Metal5 straps over the SRAMs and by via stacks to the Metal1 rails
 
-Outside the SRAMs the Metal1 rails are joined straight up to the TopMetal1 straps, so Metal5 carries no straps over the standard cells and stays free for signals, which use Metal1 to Metal5. TopMetal2 is never used by the slice. The chip joins the TopMetal1 pins from its own TopMetal2 grid. The static drop is at most 3% on each rail, measured from the TopMetal1 pins with the activity of the sustained workload.
+Metal5 carries no straps over the standard cells. There it would run parallel to the Metal1 rails, so it would add no path from the TopMetal1 straps to the rails that the via stacks do not give already, and every Metal5 strap would take tracks from the only horizontal signal layer above Metal3. The rails are therefore joined straight up to the TopMetal1 straps. TopMetal2 is never used by the slice, and the chip joins the TopMetal1 pins from its own TopMetal2 grid (integration notes, section Power).
+
+The static drop is at most 3% on each rail, measured from the points where the chip's TopMetal2 straps cross the TopMetal1 pins, with the activity of the sustained workload. The analysis assumes the sparsest TopMetal2 grid that the integration notes allow, a strap of each net every 200 um, and puts the first VDD strap a whole pitch above the south edge, so that the VDD straps of the slice have the longest run fed from one end.
+
+Strap width and pitch
+~~~~~~~~~~~~~~~~~~~~~
+
+The straps are sized for a bound on the current, not for the workload. With every net toggling at half the clock rate, every clock gate open and every SRAM accessed in each cycle, the routed layout draws 192 mW at the typical corner (vectorless estimate on the layout of run fixed-outline), so the grid is sized for 200 mA, 27 times the 7.4 mA of the sustained workload. Over the core this is J = 7.0e-8 A/um2. The drop budget is 3% of 1.2 V, 36 mV on each rail.
+
+The drop has three parts. P is the pitch of one net's straps, w their width, h the row height (3.78 um) and P2 the pitch of the chip's TopMetal2 straps of one net (200 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - part
+     - expression
+     - drop at 200 mA
+   * - Metal1 rail (0.307 ohm/um), up to 164 um past the last stack of its net at the east end
+     - J h r L\ :sup:`2` / 2
+     - 1.1 mV
+   * - via stack from Metal1 to TopMetal1 (five cuts on each of Via1 to Via4, two on TopVia1, about 18 ohm), carrying J h P
+     - J h P R
+     - 1.0 mV
+   * - TopMetal1 strap (0.021 ohm/square), fed from one end over P2 at the slice's edge
+     - J P (0.021 / w) P2\ :sup:`2` / 2
+     - 2.7 mV
+   * - total
+     -
+     - 4.8 mV (0.4%)
+
+The drop therefore sets neither the width nor the pitch, and both are taken as small as other needs allow, because each strap's via stacks block tracks on Metal2 to Metal5 over the strap's width at every row. The pitch is set by the SRAMs. Their Metal5 straps are fed only where TopMetal1 straps of both nets cross them, and at 200 um the narrowest SRAM (416.64 um) is crossed by two sets. The width is set by the chip's via. A TopVia2 cut (0.9 um) with its enclosure of 0.5 um needs 1.9 um of TopMetal1, so the straps are 2.2 um wide, and at 200 mA a crossing carries at most 3.3 mA, within the 10 mA of one cut. The via stacks of both nets then take 2 x (2.2 + 2 x 0.21) / 200 = 2.6% of the tracks on Metal2 and Metal4. The grid of the earlier layouts, straps of 6 um at 75 um, took 16% for a drop that was smaller still.
+
+The first set lies west of ``u_param_sram0``, because the rows between the core's west edge and that SRAM's halo reach no other strap. Where the rows in the gap between the two parameter SRAMs reach no set either, the power grid adds a short pair of straps over them.
