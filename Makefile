@@ -144,7 +144,7 @@ ECO_DB := $(FLOW_DIR)/09_eco.odb
 FINAL_DEF := $(FLOW_DIR)/10_finish.def
 FINAL_GDS := $(FLOW_DIR)/10_finish.gds
 FINAL_PNG := $(FLOW_DIR)/10_finish.png
-SIGNOFF_TIMEOUT ?= 7200
+SIGNOFF_TIMEOUT ?= 10800
 
 .PHONY: cts route eco test-eco gds signoff slack check-final test-check-final antenna-strict
 
@@ -211,7 +211,9 @@ $(FINAL_PNG): $(FINAL_DEF) scripts/layout_image.tcl
 signoff: $(FINAL_GDS) $(FINAL_PNG)
 	@mkdir -p $(BUILD)/signoff
 	-timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log
-	$(MAKE) --no-print-directory check-final scan-sim scan-sim-final reset-sim
+	$(MAKE) --no-print-directory check-final check-power-sources scan-sim scan-sim-final reset-sim prove-mutant paths
+	$(MAKE) --no-print-directory reset-sdf-sim CORNER=slow
+	$(MAKE) --no-print-directory reset-sdf-sim CORNER=fast
 	tail -n 1 $(BUILD)/signoff/$(TOP).log | grep "^SIGNOFF PASS"
 
 # the stricter antenna deck on the final GDS

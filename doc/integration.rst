@@ -3,6 +3,11 @@ Integration
 
 The slice is delivered as the hard macro ``l2t_slice``, which the chip places four times, stacked north to south. Each slice takes the event stream from the hit receiver that abuts its west edge and sends its trigger record east across the die to the decision merger. The slices share one register ring and nine scan chains, which run from the south edge of each slice to its north edge and on into the slice above. Ports, layouts and registers are defined in the interface document, and the floorplan in the specification (section Floorplan).
 
+Outline
+-------
+
+The slice is a rectangle of 2393.28 x 1198.26 um (2,867,772 um2), its long side west to east, with the origin at its south-west corner. The core is 2383.68 x 1190.70 um, 4.80 um inside the west and east edges and 3.78 um inside the north and south edges. The signal pins are on Metal3 (west and east edges) and Metal2 (north and south edges), and the supply pins are the TopMetal1 straps. The slice routes signals on Metal1 to Metal5 and uses nothing above TopMetal1. These figures are fixed for this RTL and the same in every layout of it.
+
 Views
 -----
 
@@ -23,7 +28,7 @@ Views
    * - SPEF
      - parasitics of the routed slice
    * - SDC
-     - one constraint file for each mode (``func``, ``ring`` and ``shift``)
+     - one constraint file for each mode (``func``, ``ring`` and ``shift``), for timing the slice at the chip's level
    * - pin order file
      - every pin with its edge and its order along the edge
 
@@ -54,10 +59,18 @@ Building the views
      - SPEF of each corner, the extracted capacitance scaled by 1.12 and 0.88
    * - ``l2t_slice.pins``
      - pin order file
+   * - ``l2t_slice.func.sdc``, ``l2t_slice.ring.sdc``, ``l2t_slice.shift.sdc``
+     - the slice's constraints of each mode, for the chip
+   * - ``l2t_slice.manifest``
+     - SHA-256 of every view
 
 Each Liberty model is written in a session that loads only its own corner's cell and SRAM libraries and SPEF, because with both corners loaded the fast model would take the slow clock-to-output. The models are built from a constraint file of their own (``l2t_slice.views.sdc``), which puts both clocks on their routed trees, holds ``test_mode`` low and leaves ``scan_en`` free. It sets no driving cell, load, uncertainty or derate, so that the chip applies its own once. Setup, hold and clock-to-output are given against the clock at the slice's clock pin and so include the latency of the tree, which the models also give as insertion delay.
 
-In the abstract, TopMetal1 carries the supply pins and nothing else, and Metal1 to Metal5 are obstructed except where the signal pins meet the edge. The pin order file begins with a comment line, followed by one line for each of the 160 signal pins, with its edge, its position along the edge in um, its layer and its name. The edges follow each other west, north, east and south, and the pins of an edge are listed from south to north or from west to east.
+The chip's SDC files keep the slice's clocks, uncertainty, case analysis and exceptions with their reasons, and leave out drivers, loads and on-chip variation, which the chip applies itself. The budgets of the specification count from the mean arrival of each clock at the slice's registers. The chip's files count them from the clock pin, as the Liberty models do, and add that corner's arrival from the routed trees, so the chip sets ``l2t_slice_corner`` to ``slow`` or ``fast`` before it reads a file. A file read without it stops with an error.
+
+In the abstract, TopMetal1 carries the supply pins and nothing else, and Metal1 to Metal5 are obstructed over the whole outline except around each signal pin, by its layer's spacing. Nothing is drawn on TopVia2 or TopMetal2. The Liberty area is the area of the outline. The pin order file begins with two comment lines (the commit and layout run, then the column names), followed by one line for each of the 160 signal pins with its edge, its position along the edge in um (the centre of the pin), its layer and its name, separated by blanks. The edges follow each other west, north, east and south, and the pins of an edge are listed from south to north or from west to east. The supply pins are in the LEF only.
+
+Every view names the commit and the layout run that it comes from (a comment at its head, or the manifest for the GDS, which holds no comment). ``make check-views`` compares the abstract and the pin order file with the final DEF, checks the Liberty models' arcs and limits and reads every SDC without a warning, and ``make check-view-timing`` compares the port slacks of the Liberty models under a top-level wrapper with those of the routed netlist and its SPEF within 10 ps. In run fixed-outline they agreed within 3 ps at both corners.
 
 Placement and abutment
 ----------------------
@@ -93,12 +106,17 @@ The register ring enters the southernmost slice at ``ring_in`` and leaves the no
 
 The nine scan chains are chained the same way, ``scan_out[i]`` of one slice to ``scan_in[i]`` of the slice above. Chains 0 to 7 are on ``core_clk`` and chain 8 is on ``ring_clk`` in every slice, so chain 8 of the chip stays on ``ring_clk`` through all four.
 
+Scan test
+~~~~~~~~~
+
+Every flip-flop of the slice is a scan flip-flop on one of nine chains, stitched by position after placement. Chains 0 to 7 hold 1,078 or 1,079 flip-flops on ``core_clk`` and chain 8 holds 159 on ``ring_clk`` (run fixed-outline). While ``test_mode`` is high, the reset inputs drive every flip-flop's reset directly in place of the synchronizers' outputs, so the tester holds both resets high as static levels during shift and capture. ``scan_en`` high selects the scan inputs and opens every clock gate, and the SRAMs are neither read nor written while it is high. Shift runs at 25 MHz (40 ns) on both clocks, which the tester must give without a fixed phase between them. The slice has no compression and no test points, and the SRAMs are not tested through scan (their built-in self-test ports are tied off).
+
 The chip must deliver ``ring_clk`` to neighbouring slices with a skew smaller than the shortest delay from the ``ring_out`` flip-flop of one slice to the ``ring_in`` flip-flop of the next, and likewise for both clocks in shift. The Liberty models give the delays inside the slice.
 
 Timing at the ports
 -------------------
 
-The budgets are external delays counted from the mean arrival of the clock at the slice's registers, which lies about 1.65 ns after the clock pin at the slow corner and 0.74 ns at the fast corner (run record signoff-frozen). The Liberty models of ``make views`` give the same paths against the clock pin, which is what the chip's timing uses. Skew between the clock at the slice and at the hit receiver, the merger or the neighbouring slice is the chip's to absorb.
+The budgets are external delays counted from the mean arrival of the clock at the slice's registers, which lies 1.68 ns after the ``core_clk`` pin at the slow corner and 0.75 ns at the fast corner, and 1.22 ns and 0.56 ns after the ``ring_clk`` pin (run fixed-outline). The Liberty models of ``make views`` give the same paths against the clock pin, which is what the chip's timing uses. Skew between the clock at the slice and at the hit receiver, the merger or the neighbouring slice is the chip's to absorb.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +149,10 @@ The minimum external delay is 0 on every port. ``scan_en`` is timed only in shif
 Clocks and resets
 -----------------
 
-``core_clk`` (133 MHz) and ``ring_clk`` (20 MHz) are asynchronous, and ``ring_clk`` may be stopped in functional use. Both reset inputs assert asynchronously and are released through synchronizers inside the slice, so the chip needs no reset timing of its own beyond the rules below.
+``core_clk`` (133 MHz) and ``ring_clk`` (20 MHz) are asynchronous, and ``ring_clk`` may be stopped in functional use. Both come from the chip's clock network as free-running clocks with a duty cycle near 50%. The slice builds its own trees behind each clock pin, and ``core_clk`` enters the four slices with the skew that the chip's tree gives, which the port budgets above leave to the chip. Both reset inputs assert asynchronously and are released through synchronizers inside the slice, so the chip needs no reset timing of its own beyond the rules below.
+
+- A reset release counts for a clock edge only if it reaches the pin at least 2.0 ns before that edge (interface document, section Resets). The first transfer after a reset is accepted at the second edge after the one that counts.
+- A core reset clears the record port within 10 ns (``rec_valid`` falls 7.9 ns after ``core_rst_n`` at the slow corner in the netlist simulation of run fixed-outline).
 
 - The core reset must be held for at least one ``core_clk`` period (interface document, section Resets). After it, the ring refuses core commands with reply 0xA for up to ten ``ring_clk`` periods, and the master sends a refused command again.
 - The ring resets of all four slices must be asserted together, and the master must send no frame while they are asserted, because a slice whose ring is reset in mid-frame passes the cut head of the frame to the slice above.
@@ -151,7 +172,19 @@ A command with its status frame takes 120 ``ring_clk`` cycles (6 us), so the 1,0
 Power
 -----
 
-The chip joins the TopMetal1 supply pins from its own TopMetal2 grid, which may run over the whole slice. The slice uses no TopMetal2. The static drop inside the slice is at most 3% on each rail, measured from its TopMetal1 pins. The drop of the chip's grid down to those pins adds to it, so the chip's share of the supply budget must be counted outside the slice's 3%.
+The slice has one supply, VDD at 1.2 V, with VSS. Its supply pins are vertical TopMetal1 straps of 2.2 um, one VSS and one VDD strap 22.2 um apart in each set, a set every 200 um from x = 24.8 um (VSS) and 47.0 um (VDD), each running over the whole height of the core. Two short pairs over the gap between the parameter SRAMs are pins too but need no connection from above. The slice uses no TopMetal2, and the chip joins the pins from its own TopMetal2 grid, which must meet the following over the slice:
+
+- horizontal straps, VDD and VSS alternating, each crossing every TopMetal1 pin of its net over the whole width of the slice;
+- at most 200 um between straps of one net;
+- straps at least 4 um wide, so that each crossing holds two TopVia2 cuts on the 2.2 um pin;
+- TopVia2 at every crossing of a strap with a pin of its net.
+
+The slice's static drop is analysed with the sources at these crossings alone, with the sparsest grid allowed (VDD straps every 200 um from 200 um above the south edge, VSS from 100 um), on the sustained workload at the typical corner. In run fixed-outline the slice drew 9.23 mW, and the worst drop was 1.89 mV (0.16%) on VDD and 1.34 mV (0.11%) on VSS, and at most 0.04 mV at an SRAM's supply pins, against 3% on each rail. The drop of the chip's grid down to the crossings adds to it and must be counted outside the slice's 3%. The grid inside the slice is sized for a bound of 200 mA (specification, section Power).
+
+Metal fill and density
+----------------------
+
+The GDS has no metal fill beyond the standard-cell fillers, and the kit's density rules were not checked on it. The chip must add fill on Metal1 to Metal5 and TopMetal1 over the slice, outside the SRAMs, to the kit's density rules, and check density with the slice in place. The fill must respect the abstract's obstructions only as far as the kit's rules for fill next to drawn metal require, since the obstructions stand for the slice's own wiring.
 
 Latency and event spacing
 -------------------------

@@ -693,4 +693,6 @@ The drop has three parts. P is the pitch of one net's straps, w their width, h t
 
 The drop therefore sets neither the width nor the pitch, and both are taken as small as other needs allow, because each strap's via stacks block tracks on Metal2 to Metal5 over the strap's width at every row. The pitch is set by the SRAMs. Their Metal5 straps are fed only where TopMetal1 straps of both nets cross them, and at 200 um the narrowest SRAM (416.64 um) is crossed by two sets. The width is set by the chip's via. A TopVia2 cut (0.9 um) with its enclosure of 0.5 um needs 1.9 um of TopMetal1, so the straps are 2.2 um wide, and at 200 mA a crossing carries at most 3.3 mA, within the 10 mA of one cut. The via stacks of both nets then take 2 x (2.2 + 2 x 0.21) / 200 = 2.6% of the tracks on Metal2 and Metal4. The grid of the earlier layouts, straps of 6 um at 75 um, took 16% for a drop that was smaller still.
 
+In run fixed-outline the sustained workload drew 9.23 mW, and the drop was 1.89 mV (0.16%) on VDD and 1.34 mV (0.11%) on VSS, with at most 0.04 mV at the SRAMs' supply pins. The table's even current density misses where the worst VDD point lies, at a cluster of clock tree buffers near (1287, 537) um, where one rail carries up to 75 uA from the stacks 200 um apart. Those buffers toggle at the clock rate in the workload already, so at the current bound the drop grows by about the 4.8 mV of the table, to about 0.6%.
+
 The first set lies west of ``u_param_sram0``, because the rows between the core's west edge and that SRAM's halo reach no other strap. Where the rows in the gap between the two parameter SRAMs reach no set either, the power grid adds a short pair of straps over them.
