@@ -31,6 +31,7 @@ module l2t_slice #(
   // interconnect
   logic        rst_n;
   logic        mem_rst_n;
+  logic        valid_rst_n;
   logic        reset_notice;
   logic        reset_seen;
   logic        ring_rst_sync_n;
@@ -149,8 +150,16 @@ module l2t_slice #(
     .rst_n_out(rst_n)
   );
 
-  // Flops that drive SRAM inputs or configuration writes take this copy, synchronized on assertion
-  // too, so that a core reset never moves an SRAM input between clock edges.
+  // rec_valid alone, so that its reset reaches it well within a core_clk period of core_rst_n
+  reset_sync u_valid_reset_sync (
+    .clk(core_clk),
+    .rst_n_in(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(valid_rst_n)
+  );
+
+  // Flops that drive SRAM inputs, configuration writes or the record lines other than rec_valid take this
+  // copy, synchronized on assertion too, so that a core reset never moves them between clock edges.
   reset_sync #(
     .ASYNC_ASSERT(1'b0)
   ) u_memory_reset_sync (
@@ -440,7 +449,8 @@ module l2t_slice #(
 
   record_tx u_record_tx (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(valid_rst_n),
+    .out_rst_n(mem_rst_n),
     .scan_en(scan_en),
     .record_start(record_begin),
     .record_objects(record_objects),

@@ -1,6 +1,7 @@
 module record_tx (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               out_rst_n,
   input  logic               scan_en,
   input  logic               record_start,
   input  logic [511:0]       record_objects,
@@ -38,27 +39,37 @@ module record_tx (
 
   clock_gate u_cg_data (
     .clk(clk),
-    .enable(record_start || rec_valid),
+    .enable(record_start || rec_valid || !out_rst_n),
     .test_enable(scan_en),
     .gclk(data_clk)
   );
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  // Only rec_valid clears asynchronously on a core reset. The beat on the other lines then never changes
+  // between clock edges, so a merger that still sees rec_valid high sees the whole beat.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      rec_valid <= 1'b0;
+    end else if (!out_rst_n) begin
+      rec_valid <= 1'b0;
+    end else begin
+      rec_valid <= record_start || more;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (!out_rst_n) begin
       rec_data <= '0;
     end else begin
       rec_data <= next_data;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!out_rst_n) begin
       beat <= '0;
-      rec_valid <= 1'b0;
       rec_start <= 1'b0;
       rec_end <= 1'b0;
     end else begin
-      rec_valid <= record_start || more;
       rec_start <= record_start;
       rec_end <= !record_start && more && beat == 4'd7;
       if (record_start) begin
