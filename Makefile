@@ -211,7 +211,7 @@ $(FINAL_PNG): $(FINAL_DEF) scripts/layout_image.tcl
 signoff: $(FINAL_GDS) $(FINAL_PNG)
 	@mkdir -p $(BUILD)/signoff
 	-timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log
-	$(MAKE) --no-print-directory check-final check-power-sources scan-sim scan-sim-final reset-sim prove-mutant paths
+	$(MAKE) --no-print-directory check-final check-power-sources scan-sim scan-sim-final reset-sim prove-mutant paths check-reset-output
 	$(MAKE) --no-print-directory reset-sdf-sim CORNER=slow
 	$(MAKE) --no-print-directory reset-sdf-sim CORNER=fast
 	tail -n 1 $(BUILD)/signoff/$(TOP).log | grep "^SIGNOFF PASS"
@@ -259,6 +259,22 @@ $(PATHS_DIR)/%.rpt: $(FINAL_DEF) scripts/routed_paths.tcl
 	NETLIST=$(FLOW_DIR)/10_finish.v SPEF=$(FLOW_DIR)/10_finish.$(word 2,$(subst ., ,$*)).spef \
 	  CORNER=$(word 2,$(subst ., ,$*)) MODE=$(word 1,$(subst ., ,$*)) OUT=$@ \
 	  sta -no_splash -exit scripts/routed_paths.tcl > $(PATHS_DIR)/$*.log 2>&1 || { tail -5 $(PATHS_DIR)/$*.log; exit 1; }
+
+# rec_valid must fall within RESET_OUTPUT_NS of core_rst_n at the slow corner
+RESET_OUTPUT_NS ?= 7.5
+
+.PHONY: check-reset-output test-check-reset-output
+
+check-reset-output: $(PATHS_DIR)/func.slow.rpt
+	awk -v limit=$(RESET_OUTPUT_NS) '$$1 == "reset_to_rec_valid" { found = 1; ok = ($$2 + 0 > 0 && $$2 + 0 <= limit) } \
+	  END { if (!found) { print "FAIL reset output: no path from core_rst_n to rec_valid"; exit 1 } \
+	  if (!ok) { print "FAIL reset output: over " limit " ns"; exit 1 } print "reset output: within " limit " ns" }' $<
+	grep "^reset_to_rec_valid" $<
+
+# the check must refuse a bound that the layout misses
+test-check-reset-output: $(PATHS_DIR)/func.slow.rpt
+	! $(MAKE) --no-print-directory check-reset-output RESET_OUTPUT_NS=1.0 > $(PATHS_DIR)/reset_output_bad.log 2>&1
+	grep "^FAIL reset output: over 1.0 ns" $(PATHS_DIR)/reset_output_bad.log
 
 # floorplan items that the sign-off does not measure, on the final layout
 check-final: $(FINAL_DEF)

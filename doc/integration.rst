@@ -152,7 +152,7 @@ Clocks and resets
 ``core_clk`` (133 MHz) and ``ring_clk`` (20 MHz) are asynchronous, and ``ring_clk`` may be stopped in functional use. Both come from the chip's clock network as free-running clocks with a duty cycle near 50%. The slice builds its own trees behind each clock pin, and ``core_clk`` enters the four slices with the skew that the chip's tree gives, which the port budgets above leave to the chip. Both reset inputs assert asynchronously and are released through synchronizers inside the slice, so the chip needs no reset timing of its own beyond the rules below.
 
 - A reset release counts for a clock edge only if it reaches the pin at least 2.0 ns before that edge (interface document, section Resets). The first transfer after a reset is accepted at the second edge after the one that counts.
-- A core reset clears the record port within 10 ns (``rec_valid`` falls 7.9 ns after ``core_rst_n`` at the slow corner in the netlist simulation of run fixed-outline).
+- A core reset clears ``rec_valid`` asynchronously within 7.5 ns of ``core_rst_n`` falling (4.7 ns at the slow corner and 1.9 ns at the fast corner in the layout of run fixed-outline). The other record lines change only at ``core_clk`` edges, so a beat that the merger takes with ``rec_valid`` high is always whole. Where the fall of ``rec_valid`` meets the merger's capture edge, the merger's flip-flop may go metastable, as for any reset asserted asynchronously into a domain that stays running.
 
 - The core reset must be held for at least one ``core_clk`` period (interface document, section Resets). After it, the ring refuses core commands with reply 0xA for up to ten ``ring_clk`` periods, and the master sends a refused command again.
 - The ring resets of all four slices must be asserted together, and the master must send no frame while they are asserted, because a slice whose ring is reset in mid-frame passes the cut head of the frame to the slice above.
@@ -172,14 +172,14 @@ A command with its status frame takes 120 ``ring_clk`` cycles (6 us), so the 1,0
 Power
 -----
 
-The slice has one supply, VDD at 1.2 V, with VSS. Its supply pins are vertical TopMetal1 straps of 2.2 um, one VSS and one VDD strap 22.2 um apart in each set, a set every 200 um from x = 24.8 um (VSS) and 47.0 um (VDD), each running over the whole height of the core. Two short pairs over the gap between the parameter SRAMs are pins too but need no connection from above. The slice uses no TopMetal2, and the chip joins the pins from its own TopMetal2 grid, which must meet the following over the slice:
+The slice has one supply, VDD at 1.2 V, with VSS. Its supply pins are vertical TopMetal1 straps of 2.2 um, one VSS and one VDD strap 22.2 um apart in each set, a set every 200 um from x = 24.8 um (VSS) and 47.0 um (VDD), each running over the whole height of the core. One short pair over the gap between the parameter SRAMs (VDD at x = 868.0 um, VSS at 890.8 um) is part of the pins too, but it is fed from the rows below and needs no connection from above. The slice uses no TopMetal2, and the chip joins the pins from its own TopMetal2 grid, which must meet the following over the slice:
 
 - horizontal straps, VDD and VSS alternating, each crossing every TopMetal1 pin of its net over the whole width of the slice;
-- at most 200 um between straps of one net;
+- at most 200 um between straps of one net, and the first and last strap of each net at most 200 um from the slice's south and north edges;
 - straps at least 4 um wide, so that each crossing holds two TopVia2 cuts on the 2.2 um pin;
 - TopVia2 at every crossing of a strap with a pin of its net.
 
-The slice's static drop is analysed with the sources at these crossings alone, with the sparsest grid allowed (VDD straps every 200 um from 200 um above the south edge, VSS from 100 um), on the sustained workload at the typical corner. In run fixed-outline the slice drew 9.23 mW, and the worst drop was 1.89 mV (0.16%) on VDD and 1.34 mV (0.11%) on VSS, and at most 0.04 mV at an SRAM's supply pins, against 3% on each rail. The drop of the chip's grid down to the crossings adds to it and must be counted outside the slice's 3%. The grid inside the slice is sized for a bound of 200 mA (specification, section Power).
+The slice's static drop is analysed with the sources at these crossings alone, with the sparsest grid allowed (VDD straps every 200 um from 200 um above the south edge, VSS from 100 um), on the sustained workload at the typical corner. The 3% drop of each rail is shared between the levels: the slice takes 1% (12 mV) from the crossings to its cells, and the chip has 2% (24 mV) from its supply down to the crossings, TopVia2 included. In run fixed-outline the slice drew 9.23 mW, and the worst drop was 1.89 mV (0.16%) on VDD and 1.34 mV (0.11%) on VSS, and at most 0.04 mV at an SRAM's supply pins. The grid inside the slice is sized for a bound of 200 mA, at which the busiest crossing carries 5.0 mA (specification, section Power).
 
 Metal fill and density
 ----------------------

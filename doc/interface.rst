@@ -108,7 +108,7 @@ Ports
      - north
      - scan chain outputs
 
-``ev_data``, ``ev_start`` and ``ev_end`` are ignored in a cycle without ``ev_valid``. In functional use ``scan_en`` and ``test_mode`` are held low. ``rec_start``, ``rec_end`` and ``rec_data`` are zero in every cycle without ``rec_valid``.
+``ev_data``, ``ev_start`` and ``ev_end`` are ignored in a cycle without ``ev_valid``. In functional use ``scan_en`` and ``test_mode`` are held low. ``rec_start``, ``rec_end`` and ``rec_data`` are zero in every cycle without ``rec_valid``, except in the first three ``core_clk`` cycles of a core reset, in which they may still hold the last beat.
 
 Event stream
 ------------
@@ -472,7 +472,7 @@ Concurrent requests
 Resets
 ------
 
-Both resets assert asynchronously and release through a two-flip-flop synchronizer in their own domain. Let edge 0 be the first rising edge of the domain's clock that comes at least 2.0 ns after the reset input rises at the pin. The input reaches its synchronizer through the slice's reset buffers, so a release less than 2.0 ns ahead of an edge may be taken at that edge or at the next one, and a sender that counts edges must release the reset earlier. Logic behind the reset leaves reset after edge 1, and the port accepts its first transfer at edge 2: an event beat on ``ev_*`` sampled at edge 2 (core reset), or the first frame bit on ``ring_in`` sampled at edge 2 (ring reset). Nothing is accepted at edge 0 or 1. ``test_mode`` bypasses both synchronizers.
+Both resets assert asynchronously and release through a two-flip-flop synchronizer in their own domain. Let edge 0 be the first rising edge of the domain's clock after the reset input rises at the pin, and let the release come at least 2.0 ns before edge 0. Logic behind the reset leaves reset after edge 1, and the port accepts its first transfer at edge 2: an event beat on ``ev_*`` sampled at edge 2 (core reset), or the first frame bit on ``ring_in`` sampled at edge 2 (ring reset). Nothing is accepted at edge 0 or 1. A release less than 2.0 ns before edge 0 reaches the synchronizer through the slice's reset buffers too late to be sure of that edge, and the port then accepts its first transfer at edge 2 or at edge 3. A sender that cannot keep the release 2.0 ns ahead of an edge starts at edge 3. ``test_mode`` bypasses both synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +481,7 @@ Both resets assert asynchronously and release through a two-flip-flop synchroniz
    * - reset
      - effect
    * - core reset alone
-     - Clears all event state: the receiver, the search pipes, the collector, the register file, matching, sorting, the network and the record. A record in progress stops (``rec_valid`` falls within 10 ns of ``core_rst_n`` falling, through the synchronizer and the reset tree) and must be discarded by the merger, since it lacks ``rec_end``. A beat on the port in that time is a normal beat of the record, so the record may also end complete. No record is sent for events in flight. The status counters clear. ``CONTROL``, the config registers and the SRAM contents are kept, so processing resumes with the same setup. The ring refuses core commands while the core is in reset and for a few ``ring_clk`` periods after it, and ends a pending command as done if it took effect, otherwise as failed.
+     - Clears all event state: the receiver, the search pipes, the collector, the register file, matching, sorting, the network and the record. A record in progress stops and must be discarded by the merger, since it lacks ``rec_end``. ``rec_valid`` is the only record line that clears asynchronously, within 7.5 ns of ``core_rst_n`` falling. The other lines change only at ``core_clk`` edges, so every beat that the merger takes with ``rec_valid`` high is whole, and a record whose last beat is taken before ``rec_valid`` falls is complete and valid. No record is sent for events in flight. The status counters clear. ``CONTROL``, the config registers and the SRAM contents are kept, so processing resumes with the same setup. The ring refuses core commands while the core is in reset and for a few ``ring_clk`` periods after it, and ends a pending command as done if it took effect, otherwise as failed.
    * - ring reset alone
      - Clears the frame window, the pending request and the command state. The core keeps running. A command already taken by the core completes in the core; its outcome is not reported.
    * - both together

@@ -279,7 +279,7 @@ In ring mode every path between the two domains is bounded with ``set_max_delay 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
 
-Three ``reset_sync`` instances assert asynchronously and release after two edges of their clock, and a fourth is synchronous on both edges:
+Four ``reset_sync`` instances assert asynchronously and release after two edges of their clock, and a fifth is synchronous on both edges:
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +293,10 @@ Three ``reset_sync`` instances assert asynchronously and release after two edges
      - ``core_rst_n``
      - ``core_clk``
      - all event state and the status counters, the core side of the bridge
+   * - ``u_valid_reset_sync``
+     - ``core_rst_n``
+     - ``core_clk``
+     - ``rec_valid`` alone, so that a core reset clears it within 7.5 ns
    * - ``u_config_reset_sync``
      - ``core_rst_n`` or ``ring_rst_n`` (low only while both are low)
      - ``core_clk``
@@ -304,9 +308,9 @@ Three ``reset_sync`` instances assert asynchronously and release after two edges
    * - ``u_memory_reset_sync``
      - output of ``u_core_reset_sync``
      - ``core_clk``
-     - as a synchronous reset: the flip-flops that drive SRAM inputs or configuration writes, and the sequence of the bridge
+     - as a synchronous reset: the flip-flops that drive SRAM inputs or configuration writes, the record lines other than ``rec_valid``, and the sequence of the bridge
 
-The configuration reset is therefore asserted only when both resets are asserted together, as at power-on. Recovery and removal are timed in each domain from the synchronizer output. ``test_mode`` bypasses all four synchronizers, so the reset ports drive the flip-flop resets directly during test.
+The configuration reset is therefore asserted only when both resets are asserted together, as at power-on. Recovery and removal are timed in each domain from the synchronizer output. ``test_mode`` bypasses all five synchronizers, so the reset ports drive the flip-flop resets directly during test.
 
 SRAM inputs and configuration writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -356,7 +360,7 @@ The reset ports, their synchronizers and the edge at which each port accepts its
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A core reset clears the event path within 10 ns of ``core_rst_n`` falling, in whatever state it is. An event in reception is forgotten, and events in matching or in the network lose their records. A record in progress is cut off as ``rec_valid`` falls, and the merger discards the partial record because it has no ``rec_end``. The status counters clear. ``CONTROL``, the config registers and the SRAM contents are kept, because the configuration reset is not asserted.
+A core reset clears the event path at once, in whatever state it is. An event in reception is forgotten, and events in matching or in the network lose their records. A record in progress is cut off as ``rec_valid`` falls, and the merger discards the partial record because it has no ``rec_end``. ``rec_valid`` has a reset synchronizer of its own (``u_valid_reset_sync``), which drives nothing else, so that it falls within 7.5 ns of ``core_rst_n``. The other record lines reset synchronously from ``u_memory_reset_sync`` and change only at clock edges, so every beat that the merger takes with ``rec_valid`` high is whole. The status counters clear. ``CONTROL``, the config registers and the SRAM contents are kept, because the configuration reset is not asserted.
 
 If the reset arrives in mid-event, the sender may go on with the remaining beats of that event. They arrive without a start marker and are ignored, and they set ``ERROR_FLAGS.framing`` in the freshly cleared status. A sender that resets the slice with the stream should expect this flag.
 
@@ -540,10 +544,10 @@ The plan estimated 0.84 mm2 of standard cells after the clock tree and repair (5
      - 1,071,937
    * - two 64 x 64 SRAMs
      - 2 x 784.48 x 64.36 um
-     - 101,001
+     - 100,978
    * - five 256 x 32 SRAMs
      - 5 x 416.64 x 118.78 um
-     - 247,420
+     - 247,442
    * - cells and SRAMs
      -
      - 1,420,358
@@ -562,7 +566,7 @@ The plan estimated 0.84 mm2 of standard cells after the clock tree and repair (5
 
 Utilization counts standard cells and macros over the core area, without fill. A 2:1 core of 2,840,716 um2 is 2383.6 um wide and 1191.8 um high. The width is rounded to 4,966 sites of 0.48 um and the height to 315 rows of 3.78 um, so the frozen design fills 50.04% of the core. The die is within the specification's bound of 2,870,000 um2.
 
-The floorplan check holds a final layout to 48% to 52%. Two points of utilization are 56,765 um2, about 5% of the routed cell area. The routed cell area of the three layouts on record varies by 0.8% (1,063,721 to 1,071,937 um2), so a layout of the frozen RTL lands well inside the window, and a netlist that has grown by more than 5% falls outside it and needs a new outline. The placed layout has no clock tree, hold buffers or antenna diodes yet, which added 1.7 points in run fixed-outline (1,016,454 to 1,063,721 um2 of cells), so the check holds a placed layout to 46.3% to 50.3%.
+The floorplan check holds a final layout to 48% to 52%. Two points of utilization are 56,765 um2, about 5% of the routed cell area. The routed cell area of the three layouts on record varies by 0.8% (1,063,721 to 1,071,937 um2), so a layout of the frozen RTL lands well inside the window. The frozen design fills 50.04%, so a netlist whose routed cells have grown by more than 5.2% falls outside it and needs a new outline. The placed layout has no clock tree, hold buffers or antenna diodes yet, which added 1.7 points in run fixed-outline (1,016,454 to 1,063,721 um2 of cells), so the check holds a placed layout to 46.3% to 50.3%.
 
 The north strip holds 2 x 784.48 + 416.64 = 1985.6 um of macros. It also needs a gap at the west end for the ring and scan pins, a gap between the parameter SRAMs for the clock pins and the halos round the macros. With the gaps and halos of the floorplan settings the strip is about 2,136 um long, so the core of 2383.68 um has about 248 um to spare. The south strip holds 4 x 416.64 = 1666.6 um and leaves about 717 um free at its west end.
 
@@ -662,14 +666,14 @@ The grid has three layers, fed from the block's supply pins on TopMetal1.
 
 Metal5 carries no straps over the standard cells. There it would run parallel to the Metal1 rails, so it would add no path from the TopMetal1 straps to the rails that the via stacks do not give already, and every Metal5 strap would take tracks from the only horizontal signal layer above Metal3. The rails are therefore joined straight up to the TopMetal1 straps. TopMetal2 is never used by the slice, and the chip joins the TopMetal1 pins from its own TopMetal2 grid (integration notes, section Power).
 
-The static drop is at most 3% on each rail, measured from the points where the chip's TopMetal2 straps cross the TopMetal1 pins, with the activity of the sustained workload. The analysis assumes the sparsest TopMetal2 grid that the integration notes allow, a strap of each net every 200 um, and puts the first VDD strap a whole pitch above the south edge, so that the VDD straps of the slice have the longest run fed from one end.
+The static drop is at most 3% on each rail from the chip's supply to a cell, and the drops of the chip's grid and the slice's add. The specification gives the slice 1% (12 mV), measured from the points where the chip's TopMetal2 straps cross the TopMetal1 pins with the activity of the sustained workload, and the chip 2% down to those points, TopVia2 included. The analysis assumes the sparsest TopMetal2 grid that the integration notes allow, a strap of each net every 200 um with the first and last at most 200 um from the slice's edges, and puts the first VDD strap a whole pitch above the south edge, so that the VDD straps of the slice have the longest run fed from one end.
 
 Strap width and pitch
 ~~~~~~~~~~~~~~~~~~~~~
 
-The straps are sized for a bound on the current, not for the workload. With every net toggling at half the clock rate, every clock gate open and every SRAM accessed in each cycle, the routed layout draws 192 mW at the typical corner (vectorless estimate on the layout of run fixed-outline), so the grid is sized for 200 mA, 27 times the 7.4 mA of the sustained workload. Over the core this is J = 7.0e-8 A/um2. The drop budget is 3% of 1.2 V, 36 mV on each rail.
+The straps are sized for a bound on the current, not for the workload. With every net toggling at half the clock rate, every clock gate open and every SRAM accessed in each cycle, the routed layout draws 192 mW at the typical corner (vectorless estimate on the layout of run fixed-outline), so the grid is sized for 200 mA, 26 times the 7.7 mA of the sustained workload. Over the core this is J = 7.0e-8 A/um2. The slice's drop budget is 1% of 1.2 V, 12 mV on each rail.
 
-The drop has three parts. P is the pitch of one net's straps, w their width, h the row height (3.78 um) and P2 the pitch of the chip's TopMetal2 straps of one net (200 um).
+The drop has three parts. P is the width of core that one strap feeds, w the strap width, h the row height (3.78 um) and P2 the pitch of the chip's TopMetal2 straps of one net (200 um). The worst place is the east end of the core, where the last VDD strap feeds 241.5 um of core and the rails run 141.5 um past it.
 
 .. list-table::
    :header-rows: 1
@@ -678,21 +682,21 @@ The drop has three parts. P is the pitch of one net's straps, w their width, h t
    * - part
      - expression
      - drop at 200 mA
-   * - Metal1 rail (0.307 ohm/um), up to 164 um past the last stack of its net at the east end
+   * - Metal1 rail (0.307 ohm/um), 141.5 um past the last stack of its net
      - J h r L\ :sup:`2` / 2
-     - 1.1 mV
+     - 0.8 mV
    * - via stack from Metal1 to TopMetal1 (five cuts on each of Via1 to Via4, two on TopVia1, about 18 ohm), carrying J h P
      - J h P R
-     - 1.0 mV
+     - 1.2 mV
    * - TopMetal1 strap (0.021 ohm/square), fed from one end over P2 at the slice's edge
      - J P (0.021 / w) P2\ :sup:`2` / 2
-     - 2.7 mV
+     - 3.3 mV
    * - total
      -
-     - 4.8 mV (0.4%)
+     - 5.2 mV (0.43%)
 
-The drop therefore sets neither the width nor the pitch, and both are taken as small as other needs allow, because each strap's via stacks block tracks on Metal2 to Metal5 over the strap's width at every row. The pitch is set by the SRAMs. Their Metal5 straps are fed only where TopMetal1 straps of both nets cross them, and at 200 um the narrowest SRAM (416.64 um) is crossed by two sets. The width is set by the chip's via. A TopVia2 cut (0.9 um) with its enclosure of 0.5 um needs 1.9 um of TopMetal1, so the straps are 2.2 um wide, and at 200 mA a crossing carries at most 3.3 mA, within the 10 mA of one cut. The via stacks of both nets then take 2 x (2.2 + 2 x 0.21) / 200 = 2.6% of the tracks on Metal2 and Metal4. The grid of the earlier layouts, straps of 6 um at 75 um, took 16% for a drop that was smaller still.
+The drop therefore sets neither the width nor the pitch, and both are taken as small as other needs allow, because each strap's via stacks block tracks on Metal2 to Metal5 over the strap's width at every row. The pitch is set by the SRAMs. Their Metal5 straps are fed only where TopMetal1 straps of both nets cross them, and at 200 um the narrowest SRAM (416.64 um) is crossed by two sets. The width is set by the chip's via. A TopVia2 cut (0.9 um) with its enclosure of 0.5 um needs 1.9 um of TopMetal1, so the straps are 2.2 um wide, and at 200 mA the busiest crossing (the east VDD strap at 200 um, which feeds 296 um of its length) carries 5.0 mA, within the 10 mA of one cut. The via stacks of both nets then take 2 x (2.2 + 2 x 0.21 + 0.2) / 200 = 2.8% of the tracks on Metal2 and Metal4, counting a track's spacing and half its width on each side. The grid of the earlier layouts, straps of 6 um at 75 um, took 17% for a drop that was smaller still.
 
-In run fixed-outline the sustained workload drew 9.23 mW, and the drop was 1.89 mV (0.16%) on VDD and 1.34 mV (0.11%) on VSS, with at most 0.04 mV at the SRAMs' supply pins. The table's even current density misses where the worst VDD point lies, at a cluster of clock tree buffers near (1287, 537) um, where one rail carries up to 75 uA from the stacks 200 um apart. Those buffers toggle at the clock rate in the workload already, so at the current bound the drop grows by about the 4.8 mV of the table, to about 0.6%.
+In run fixed-outline the sustained workload drew 9.23 mW, and the drop was 1.89 mV (0.16%) on VDD and 1.34 mV (0.11%) on VSS, with at most 0.04 mV at the SRAMs' supply pins. The table's even current density misses where the worst VDD point lies, at a cluster of clock tree buffers near (1287, 537) um, where one rail carries up to 75 uA from the stacks 200 um apart. Those buffers toggle at the clock rate in the workload already, so at the current bound the drop grows by about the 5.2 mV of the table, to about 0.6%, within the slice's 1%.
 
-The first set lies west of ``u_param_sram0``, because the rows between the core's west edge and that SRAM's halo reach no other strap. Where the rows in the gap between the two parameter SRAMs reach no set either, the power grid adds a short pair of straps over them.
+The first set lies west of ``u_param_sram0``, because the rows between the core's west edge and that SRAM's halo reach no other strap. The rows in the gap between the two parameter SRAMs reach no set either, so the power grid adds one short pair of straps over them (VDD at x = 868.0 um and VSS at 890.8 um). The pair runs down to the first full-width rows below the SRAMs' halos and is fed through their via stacks, so the chip need not connect it.

@@ -47,6 +47,20 @@ foreach {name filter} $groups {
   puts $file [format "%-14s %8.3f ns  %s -> %s" $name [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+
+# a core reset clears rec_valid through its own synchronizer's clear arc, which no check of the modes times
+if {$mode eq "func"} {
+  set sta_preset_clear_arcs_enabled 1
+  set paths [find_timing_paths -unconstrained -from [get_ports core_rst_n] -to [get_ports rec_valid] \
+    -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts $file "reset_to_rec_valid no path"
+  } else {
+    set points [get_property [lindex $paths 0] points]
+    puts $file [format "reset_to_rec_valid %.3f ns" [get_property [lindex $points end] arrival]]
+  }
+  set sta_preset_clear_arcs_enabled 0
+}
 close $file
 
 # the worst path in full

@@ -1,4 +1,4 @@
-include = ["signoff/l2t_slice.limits.toml", "signoff/l2t_slice.power.toml"]
+include = ["signoff/l2t_slice.limits.toml", "signoff/l2t_slice.power.toml", "signoff/l2t_slice.$layout.toml"]
 design = "design.json"
 
 # CI judges the placed layout's outline with -D layout=06_detail_place
