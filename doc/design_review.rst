@@ -5,6 +5,8 @@ The plan of the slice was reviewed on the requirements and the first plan, befor
 
 Findings R13 to R17 come from a second review of the plan, made by reading the plan and the requirements after the frozen RTL had been signed off. Each case was made a directed test or a check and run on the design. R14 and R16 failed and were fixed in the RTL. R13, R15 and R17 passed on the design as it stood, which was left unchanged, and the specification now states the rule that each relies on.
 
+Findings R18 to R24 come from a third review, of the plan as changed for the fixed outline, the power grid and the reset rules, made by reading only the requirements and the three documents. R18 was fixed in the RTL. The others were fixed in the documents, and R20 also by a goal of the sign-off configuration.
+
 Most covering tests are runs of the top-level testbench, named by their plusargs in ``design.json``. A test that does not exist yet is marked planned and counts as failing until it has run. "Passes" means that the test passed in the sign-off bench check of the commit that added the testbench.
 
 .. list-table::
@@ -118,4 +120,46 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
      - moderate
      - No change was needed. The relative angles apply only to objects in the list, and every component of an empty place is 0 (specification, section Ordering, now stated for angles too).
      - ``+test=matching``: this event, with object 0 at theta 10 and phi 20, every component of places 1 to 7 zero, and the score equal to the model's
+     - passes
+   * - R18
+     - A core reset falls 0.5 ns after the edge that launches a record's last beat. Every ``rec_*`` flip-flop cleared asynchronously at its own time through the reset tree, some inside the merger's capture window, so the merger could take ``rec_valid`` and ``rec_end`` high with part of ``rec_data`` already cleared and accept a complete record with a corrupted object.
+     - serious
+     - Only ``rec_valid`` clears asynchronously, from a reset synchronizer of its own that drives nothing else, and the other record lines reset synchronously from the memory reset, so they change only at ``core_clk`` edges. A beat that the merger takes with ``rec_valid`` high is whole, and ``rec_valid`` falls within 7.5 ns (interface document, section Resets).
+     - ``+test=core_reset`` (core reset during a record) on the RTL and, by ``make reset-sdf-sim``, on the routed netlist with SDF delays at both corners; ``make check-reset-output`` (``core_rst_n`` to ``rec_valid`` at most 7.5 ns at the slow corner)
+     - passes: 4.7 ns at the slow corner
+   * - R19
+     - The reset input rises 1 ns before a clock edge E. Edge 0 was defined as the first edge at least 2.0 ns after the release, that is E + 1 period, while the slice may take E, so its first transfer can come at the defined edge 1, against the rule that nothing is accepted at edge 0 or 1. A release just after E was not covered at all.
+     - moderate
+     - Edge 0 is the first edge after the release. A release at least 2.0 ns ahead gives the first transfer at edge 2; a closer one gives edge 2 or 3, and a sender that cannot keep the 2.0 ns starts at edge 3 (interface document, section Resets).
+     - the SDF runs report the release margin that each synchronizer needs; the bench's core reset during a record releases the reset at a falling edge
+     - passes: 0.83 ns needed for ``core_rst_n`` at the slow corner
+   * - R20
+     - The chip's grid drops 12 mV down to the crossings while the slice may drop 36 mV, 4% at a cell, although the requirements share the 3% between the levels.
+     - moderate
+     - The slice takes 1% (12 mV) from the crossings and the chip 2% down to them, TopVia2 included (specification, section Power). The sign-off configuration holds the slice's share as a goal of the routed layout.
+     - sign-off goal ``ir_drop_pct`` at most 1
+     - passes: 0.16%
+   * - R21
+     - The TopMetal2 rule allowed the first VDD strap 400 um above the south edge of the southernmost slice, a run of 396 um fed from one end, twice the analysis' 200 um, for about 12.7 mV at the current bound.
+     - low
+     - The first and last strap of each net must lie within 200 um of the slice's edges (integration notes, section Power).
+     - the drop analysis uses that worst case
+     - passes
+   * - R22
+     - The drop table used interior shares only. The east-end VDD strap feeds 241.5 um of core, so the worst total is 5.2 mV, not 4.8 mV, and its busiest crossing carries 5.0 mA, not the mean of 3.3 mA. The workload factor, the earlier grid's track cost and the stacks' track cost were also rounded wrongly.
+     - low
+     - The figures were corrected; no budget fails (specification, section Strap width and pitch).
+     - arithmetic
+     - corrected
+   * - R23
+     - The SRAM areas in the core-size table did not match their own dimensions (101,001 and 247,420 um2), and a netlist 5% larger would still fall inside the utilization window, because the frozen design fills 50.04%.
+     - low
+     - The areas are 100,978 and 247,442 um2 (the sum is unchanged), and the window is passed up to 5.2% of growth (specification, section Core size).
+     - arithmetic
+     - corrected
+   * - R24
+     - The documents disagreed on the number of short straps over the gap between the parameter SRAMs and did not say what feeds them.
+     - low
+     - One pair, which runs down to the first full-width rows below the SRAMs' halos and is fed through their via stacks; the chip need not connect it (specification, section Power; integration notes, section Power).
+     - sign-off grid check (every supply net in one piece) and the drop analysis, which feeds the pair only through the rows
      - passes

@@ -149,11 +149,10 @@ The minimum external delay is 0 on every port. ``scan_en`` is timed only in shif
 Clocks and resets
 -----------------
 
-``core_clk`` (133 MHz) and ``ring_clk`` (20 MHz) are asynchronous, and ``ring_clk`` may be stopped in functional use. Both come from the chip's clock network as free-running clocks with a duty cycle near 50%. The slice builds its own trees behind each clock pin, and ``core_clk`` enters the four slices with the skew that the chip's tree gives, which the port budgets above leave to the chip. Both reset inputs assert asynchronously and are released through synchronizers inside the slice, so the chip needs no reset timing of its own beyond the rules below.
+``core_clk`` (133 MHz) and ``ring_clk`` (20 MHz) are asynchronous, and ``ring_clk`` may be stopped in functional use. Both come from the chip's clock network as free-running clocks with a duty cycle near 50%. The slice builds its own trees behind each clock pin, and ``core_clk`` enters the four slices with the skew that the chip's tree gives, which the port budgets above leave to the chip. A core reset alone clears the event path, the record port and the status counters, and keeps the configuration and the SRAM contents, so processing resumes with the same setup. A record in progress is cut off without ``rec_end``, and events in flight send no record. A ring reset alone clears the ring window and its request and leaves the core running. Both together, as at power-on, also clear the configuration and set ``stop`` (interface document, section Resets). Both reset inputs assert asynchronously and are released through synchronizers inside the slice, so the chip needs no reset timing of its own beyond these rules:
 
 - A reset release counts for a clock edge only if it reaches the pin at least 2.0 ns before that edge (interface document, section Resets). The first transfer after a reset is accepted at the second edge after the one that counts.
 - A core reset clears ``rec_valid`` asynchronously within 7.5 ns of ``core_rst_n`` falling (4.7 ns at the slow corner and 1.9 ns at the fast corner in the layout of run fixed-outline). The other record lines change only at ``core_clk`` edges, so a beat that the merger takes with ``rec_valid`` high is always whole. Where the fall of ``rec_valid`` meets the merger's capture edge, the merger's flip-flop may go metastable, as for any reset asserted asynchronously into a domain that stays running.
-
 - The core reset must be held for at least one ``core_clk`` period (interface document, section Resets). After it, the ring refuses core commands with reply 0xA for up to ten ``ring_clk`` periods, and the master sends a refused command again.
 - The ring resets of all four slices must be asserted together, and the master must send no frame while they are asserted, because a slice whose ring is reset in mid-frame passes the cut head of the frame to the slice above.
 - A reset of one domain alone must not overlap the other reset, because any overlap of the two clears the configuration.
