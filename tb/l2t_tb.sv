@@ -27,7 +27,7 @@ module l2t_tb;
   localparam int FLAG_GAP = 2;
   localparam int FLAG_INTERVAL = 4;
   localparam int FLAG_STOPPED = 8;
-  localparam real RESET_TO_OUTPUT_NS = 10.0;
+  localparam real RESET_TO_OUTPUT_NS = 7.5;
 
   // ports
   logic core_clk;
@@ -156,7 +156,7 @@ module l2t_tb;
     events_checked = 0;
   end
 
-  // rec_valid may fall up to RESET_TO_OUTPUT_NS after core_rst_n, through the reset synchronizer and its tree
+  // rec_valid may fall up to RESET_TO_OUTPUT_NS after core_rst_n, through its own reset synchronizer
   always @(negedge core_rst_n) core_reset_fall = $realtime;
 
   always @(negedge core_clk) begin
