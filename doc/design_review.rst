@@ -138,7 +138,7 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
      - moderate
      - The slice takes 1% (12 mV) from the crossings and the chip 2% down to them, TopVia2 included (specification, section Power). The sign-off configuration holds the slice's share as a goal of the routed layout.
      - sign-off goal ``ir_drop_pct`` at most 1
-     - passes: 0.16%
+     - passes: 0.15%
    * - R21
      - The TopMetal2 rule allowed the first VDD strap 400 um above the south edge of the southernmost slice, a run of 396 um fed from one end, twice the analysis' 200 um, for about 12.7 mV at the current bound.
      - low

@@ -178,7 +178,7 @@ The slice has one supply, VDD at 1.2 V, with VSS. Its supply pins are vertical T
 - straps at least 4 um wide, so that each crossing holds two TopVia2 cuts on the 2.2 um pin;
 - TopVia2 at every crossing of a strap with a pin of its net.
 
-The slice's static drop is analysed with the sources at these crossings alone, with the sparsest grid allowed (VDD straps every 200 um from 200 um above the south edge, VSS from 100 um), on the sustained workload at the typical corner. The 3% drop of each rail is shared between the levels: the slice takes 1% (12 mV) from the crossings to its cells, and the chip has 2% (24 mV) from its supply down to the crossings, TopVia2 included. In run fixed-outline the slice drew 9.23 mW, and the worst drop was 1.89 mV (0.16%) on VDD and 1.34 mV (0.11%) on VSS, and at most 0.04 mV at an SRAM's supply pins. The grid inside the slice is sized for a bound of 200 mA, at which the busiest crossing carries 5.0 mA (specification, section Power).
+The slice's static drop is analysed with the sources at these crossings alone, with the sparsest grid allowed (VDD straps every 200 um from 200 um above the south edge, VSS from 100 um), on the sustained workload at the typical corner. The 3% drop of each rail is shared between the levels: the slice takes 1% (12 mV) from the crossings to its cells, and the chip has 2% (24 mV) from its supply down to the crossings, TopVia2 included. In run fixed-outline the slice drew 8.62 mW, and the worst drop was 1.78 mV (0.15%) on VDD and 1.18 mV (0.10%) on VSS, and at most 0.06 mV at an SRAM's supply pins. The grid inside the slice is sized for a bound of 200 mA, at which the busiest crossing carries 5.0 mA (specification, section Power).
 
 Metal fill and density
 ----------------------

@@ -671,7 +671,7 @@ The static drop is at most 3% on each rail from the chip's supply to a cell, and
 Strap width and pitch
 ~~~~~~~~~~~~~~~~~~~~~
 
-The straps are sized for a bound on the current, not for the workload. With every net toggling at half the clock rate, every clock gate open and every SRAM accessed in each cycle, the routed layout draws 192 mW at the typical corner (vectorless estimate on the layout of run fixed-outline), so the grid is sized for 200 mA, 26 times the 7.7 mA of the sustained workload. Over the core this is J = 7.0e-8 A/um2. The slice's drop budget is 1% of 1.2 V, 12 mV on each rail.
+The straps are sized for a bound on the current, not for the workload. With every net toggling at half the clock rate, every clock gate open and every SRAM accessed in each cycle, the routed layout draws 192 mW at the typical corner (vectorless estimate on the layout of run fixed-outline), so the grid is sized for 200 mA, 28 times the 7.2 mA of the sustained workload. Over the core this is J = 7.0e-8 A/um2. The slice's drop budget is 1% of 1.2 V, 12 mV on each rail.
 
 The drop has three parts. P is the width of core that one strap feeds, w the strap width, h the row height (3.78 um) and P2 the pitch of the chip's TopMetal2 straps of one net (200 um). The worst place is the east end of the core, where the last VDD strap feeds 241.5 um of core and the rails run 141.5 um past it.
 
@@ -697,6 +697,6 @@ The drop has three parts. P is the width of core that one strap feeds, w the str
 
 The drop therefore sets neither the width nor the pitch, and both are taken as small as other needs allow, because each strap's via stacks block tracks on Metal2 to Metal5 over the strap's width at every row. The pitch is set by the SRAMs. Their Metal5 straps are fed only where TopMetal1 straps of both nets cross them, and at 200 um the narrowest SRAM (416.64 um) is crossed by two sets. The width is set by the chip's via. A TopVia2 cut (0.9 um) with its enclosure of 0.5 um needs 1.9 um of TopMetal1, so the straps are 2.2 um wide, and at 200 mA the busiest crossing (the east VDD strap at 200 um, which feeds 296 um of its length) carries 5.0 mA, within the 10 mA of one cut. The via stacks of both nets then take 2 x (2.2 + 2 x 0.21 + 0.2) / 200 = 2.8% of the tracks on Metal2 and Metal4, counting a track's spacing and half its width on each side. The grid of the earlier layouts, straps of 6 um at 75 um, took 17% for a drop that was smaller still.
 
-In run fixed-outline the sustained workload drew 9.23 mW, and the drop was 1.89 mV (0.16%) on VDD and 1.34 mV (0.11%) on VSS, with at most 0.04 mV at the SRAMs' supply pins. The table's even current density misses where the worst VDD point lies, at a cluster of clock tree buffers near (1287, 537) um, where one rail carries up to 75 uA from the stacks 200 um apart. Those buffers toggle at the clock rate in the workload already, so at the current bound the drop grows by about the 5.2 mV of the table, to about 0.6%, within the slice's 1%.
+In run fixed-outline the sustained workload drew 8.62 mW, and the drop was 1.78 mV (0.15%) on VDD and 1.18 mV (0.10%) on VSS, with at most 0.06 mV at the SRAMs' supply pins. The table's even current density misses where the worst VDD point lies, at a cluster of clock tree buffers near (1129, 1081) um, where one rail carries up to 69 uA from the stacks 200 um apart. Those buffers toggle at the clock rate in the workload already, so at the current bound the drop grows by about the 5.2 mV of the table, to about 0.6%, within the slice's 1%.
 
 The first set lies west of ``u_param_sram0``, because the rows between the core's west edge and that SRAM's halo reach no other strap. The rows in the gap between the two parameter SRAMs reach no set either, so the power grid adds one short pair of straps over them (VDD at x = 868.0 um and VSS at 890.8 um). The pair runs down to the first full-width rows below the SRAMs' halos and is fed through their via stacks, so the chip need not connect it.

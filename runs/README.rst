@@ -71,3 +71,35 @@ One row for each run that decided something. Slacks are in ns at the slow corner
      - 2 edges over reduced capacity
      - 0
      - 1.064 mm2 cells, 48.3%
+   * - first layout at the fixed outline, new power grid (fixed-outline)
+     - sign-off checks slack, clocks, grid, routing, antenna, power, ir
+     - +0.866
+     - 0
+     - +0.089 (fast)
+     - 1 track
+     - not run
+     - 1.064 mm2 cells, 49.75%
+   * - old TopMetal1 straps on the fixed outline, for comparison (fixed-outline)
+     - global route
+     - +0.35 (flow's estimate)
+     - 0
+     - +0.07 (flow's estimate)
+     - 1 edge on Metal2
+     - not run
+     - 2,277,531 routing resources against 2,482,495
+   * - reset tests with SDF delays, old outline (reset-delays)
+     - netlist simulation, FAIL at the slow corner
+     -
+     -
+     -
+     -
+     -
+     - ``core_reset`` failed: ``rec_valid`` 7.83 ns after ``core_rst_n``, a late release taken one edge later
+   * - fixed outline, record port changed (fixed-outline)
+     - sign-off, PASS
+     - +0.809
+     - 0
+     - +0.087 (fast)
+     - 2 edges (Metal3, Metal5)
+     - 0
+     - 1.075 mm2 cells, 50.15%
