@@ -103,3 +103,11 @@ One row for each run that decided something. Slacks are in ns at the slow corner
      - 2 edges (Metal3, Metal5)
      - 0
      - 1.075 mm2 cells, 50.15%
+   * - release 1.0, commit 8f3eaaf, clean checkout (release-1.0)
+     - sign-off and release run, PASS
+     - +0.809
+     - 0
+     - +0.087 (fast)
+     - 2 edges (Metal3, Metal5)
+     - 0
+     - 1.075 mm2 cells, 50.1%
