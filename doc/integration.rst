@@ -116,7 +116,7 @@ The chip must deliver ``ring_clk`` to neighbouring slices with a skew smaller th
 Timing at the ports
 -------------------
 
-The budgets are external delays counted from the mean arrival of the clock at the slice's registers, which lies 1.68 ns after the ``core_clk`` pin at the slow corner and 0.75 ns at the fast corner, and 1.22 ns and 0.56 ns after the ``ring_clk`` pin (run fixed-outline). The Liberty models of ``make views`` give the same paths against the clock pin, which is what the chip's timing uses. Skew between the clock at the slice and at the hit receiver, the merger or the neighbouring slice is the chip's to absorb.
+The budgets are external delays counted from the mean arrival of the clock at the slice's registers, which lies 1.70 ns after the ``core_clk`` pin at the slow corner and 0.75 ns at the fast corner, and 1.21 ns and 0.54 ns after the ``ring_clk`` pin (release 1.0, from the views' arrival tables). The Liberty models of ``make views`` give the same paths against the clock pin, which is what the chip's timing uses. Skew between the clock at the slice and at the hit receiver, the merger or the neighbouring slice is the chip's to absorb.
 
 .. list-table::
    :header-rows: 1
