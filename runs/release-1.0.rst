@@ -119,4 +119,4 @@ Views
 Not run
 -------
 
-The kit's density rules were not run, and the GDS has no metal fill beyond the cell fillers (integration notes, section Metal fill and density). The negative tests of the project's checks and ``make antenna-strict`` were not part of the release steps; they ran on the same layout in run fixed-outline. CI was not run on the release commit itself; it passed 12 of 12 steps on commit d55d370, and the later commits changed the bench's bound on ``rec_valid``, the documents and the run records.
+The kit's density rules were not run, and the GDS has no metal fill beyond the cell fillers (integration notes, section Metal fill and density). The negative tests of the project's checks and ``make antenna-strict`` were not part of the release steps; they ran on the same layout in run fixed-outline. CI was not run on the release commit itself. It passed 12 of 12 steps in 9 min 51 s from a fresh clone with an empty HOME on commit df28052, which adds only this record and the README's line to the release commit, and on commit d55d370 before it.
