@@ -1,5 +1,7 @@
 # core clock
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
+# the layout is closed at the faster speed grade, and the 133 MHz grade is judged on the same layout
+set core_period 6.666
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # ring clock, asynchronous to the core clock
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
@@ -9,6 +11,11 @@ set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+
+# transition and fanout, equal to the sign-off modes' so that no repair leaves an edge between the two limits
+set_max_transition 0.59 [current_design]
+set_max_transition -clock_path 0.25 [all_clocks]
+set_max_fanout 8 [current_design]
 
 # test control
 # test_mode selects the reset bypass and blocks SRAM writes, and it never toggles while a clock runs
@@ -59,13 +66,13 @@ set_max_delay 20.0 -to $core_scan_out
 # clock domain crossings
 # the ring bridge hands requests and acknowledges over two-flop synchronizers, so the data path only needs a
 # bound of one core period against skew, and hold between the unrelated clocks has no meaning
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 7.5
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 7.5
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # asynchronous resets
 # both resets assert asynchronously and are released by their reset_sync, so only a bound is kept
 set reset_ports [get_ports {core_rst_n ring_rst_n}]
-set_max_delay -ignore_clock_latency -from $reset_ports 7.5
+set_max_delay -ignore_clock_latency -from $reset_ports $core_period
 set_false_path -hold -from $reset_ports
