@@ -4,6 +4,17 @@ source [file dirname [info script]]/setup.tcl
 set start_time [clock seconds]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 
+# repairs, of limits, setup and hold, and the moves of setup repair; ECO_REPAIRS and ECO_SETUP_MOVES narrow them
+# so that a test can see the stage fail without one
+set repairs {limits setup hold}
+if {[info exists ::env(ECO_REPAIRS)]} { set repairs $::env(ECO_REPAIRS) }
+set setup_moves size,buffer
+if {[info exists ::env(ECO_SETUP_MOVES)]} { set setup_moves $::env(ECO_SETUP_MOVES) }
+
+# hold is mended on extracted wires to a small margin of its own, so that paths which only miss the flow's
+# margin for estimated wires keep their cells
+set eco_hold_margin 0.03
+
 set tech [ord::get_db_tech]
 set via_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set lef_via_ohms {}
@@ -29,6 +40,7 @@ proc eco_timing {} {
   set summary {}
   foreach kind {max min} {
     dict set summary $kind [sta::worst_slack -$kind]
+    dict set summary $kind,total [sta::total_negative_slack -$kind]
     foreach corner $::corners {
       dict set summary $kind,$corner [sta::worst_slack -$kind -scene $corner]
     }
@@ -45,6 +57,7 @@ proc report_eco_timing {when summary} {
     foreach corner $::corners {
       append line [format ", %s %7.3f ns" $corner [dict get $summary $kind,$corner]]
     }
+    append line [format ", total %.3f ns" [dict get $summary $kind,total]]
     puts $line
   }
   puts [format "eco: %s limits slew %d, capacitance %d, fanout %d violations" $when \
@@ -83,10 +96,31 @@ proc signal_nets {} {
   return $nets
 }
 
+# one line of names and values for scripts, counts first, then slacks in ns and the run time
+set summary_counts {resized buffers hold_cells removed moved rerouted router_violations antenna_violations}
+
+proc report_summary {counts before after} {
+  set line "eco: summary"
+  foreach name $::summary_counts {
+    append line " $name [dict get $counts $name]"
+  }
+  foreach {kind check} {max setup min hold} {
+    foreach {when timing} [list before $before after $after] {
+      append line [format " %s_worst_%s %.3f %s_total_%s %.3f" $check $when [dict get $timing $kind] \
+        $check $when [dict get $timing $kind,total]]
+    }
+  }
+  append line " seconds [expr {[clock seconds] - $::start_time}]"
+  puts $line
+}
+
 proc pass_through {} {
   file copy -force $::env(FLOW_FROM) $::flow_dir/09_eco.odb
   file mtime $::flow_dir/09_eco.odb [clock seconds]
   puts "eco: no change"
+  set counts {}
+  foreach name $::summary_counts { dict set counts $name 0 }
+  report_summary $counts $::before $::before
   puts [format "eco: %d s" [expr {[clock seconds] - $::start_time}]]
   exit 0
 }
@@ -97,9 +131,10 @@ report_eco_timing before $before
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 
-set repair_limits [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
-set repair_setup [expr {[dict get $before max] < 0.0}]
-set repair_hold [expr {[dict get $before min] < 0.0}]
+set repair_limits [expr {"limits" in $repairs && [dict get $before slew] + [dict get $before capacitance] \
+  + [dict get $before fanout] > 0}]
+set repair_setup [expr {"setup" in $repairs && [dict get $before max] < 0.0}]
+set repair_hold [expr {"hold" in $repairs && [dict get $before min] < 0.0}]
 
 if {!$repair_limits && !$repair_setup && !$repair_hold} {
   pass_through
@@ -115,11 +150,15 @@ global_route -start_incremental
 if {$repair_limits} {
   repair_design
 }
+# cells that stay keep their size and place, so that only new and larger cells need room
 if {$repair_setup} {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves -skip_size_down -skip_cell_moves
 }
-if {$repair_hold || [sta::worst_slack -min] < 0.0} {
-  repair_timing -hold -hold_margin $hold_margin
+set cells_setup [cell_snapshot]
+
+# only ends that miss the margin are padded
+if {"hold" in $repairs && [sta::worst_slack -min] < 0.0} {
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 }
 global_connect
 
@@ -137,12 +176,17 @@ check_placement -verbose
 
 set cells_after [cell_snapshot]
 set inserted {}
+set hold_cells {}
 set resized {}
 set moved {}
 set removed {}
 dict for {name state} $cells_after {
   if {![dict exists $cells_before $name]} {
-    lappend inserted $name
+    if {[dict exists $cells_setup $name]} {
+      lappend inserted $name
+    } else {
+      lappend hold_cells $name
+    }
     continue
   }
   lassign [dict get $cells_before $name] master location orient
@@ -157,12 +201,13 @@ dict for {name state} $cells_before {
 }
 set report [open $flow_dir/09_eco.changes.rpt w]
 foreach name $inserted { puts $report "inserted $name [lindex [dict get $cells_after $name] 0]" }
+foreach name $hold_cells { puts $report "hold     $name [lindex [dict get $cells_after $name] 0]" }
 foreach name $resized { puts $report "resized  $name [lindex [dict get $cells_before $name] 0] [lindex [dict get $cells_after $name] 0]" }
 foreach name $moved { puts $report "moved    $name" }
 foreach name $removed { puts $report "removed  $name [lindex [dict get $cells_before $name] 0]" }
 
 set touched {}
-foreach name [concat $inserted $resized $moved] { dict set touched $name 1 }
+foreach name [concat $inserted $hold_cells $resized $moved] { dict set touched $name 1 }
 set reroute {}
 foreach net [signal_nets] {
   set name [$net getName]
@@ -181,11 +226,15 @@ foreach net [signal_nets] {
 }
 foreach name $reroute { puts $report "rerouted $name" }
 close $report
-set changes [format "eco: %d buffers inserted, %d removed, %d cells resized, %d moved, %d nets rerouted" \
-  [llength $inserted] [llength $removed] [llength $resized] [llength $moved] [llength $reroute]]
+set counts [dict create resized [llength $resized] buffers [llength $inserted] hold_cells [llength $hold_cells] \
+  removed [llength $removed] moved [llength $moved] rerouted [llength $reroute]]
+set changes [format \
+  "eco: %d buffers inserted, %d hold cells added, %d removed, %d cells resized, %d moved, %d nets rerouted" \
+  [llength $inserted] [llength $hold_cells] [llength $removed] [llength $resized] [llength $moved] [llength $reroute]]
 puts $changes
 
-if {[llength $inserted] + [llength $removed] + [llength $resized] + [llength $moved] + [llength $reroute] == 0} {
+if {[llength $inserted] + [llength $hold_cells] + [llength $removed] + [llength $resized] + [llength $moved] \
+    + [llength $reroute] == 0} {
   pass_through
 }
 
@@ -205,6 +254,8 @@ report_eco_timing after $after
 puts $changes
 puts "eco: router violations $router_violations"
 puts "eco: antenna violations $antenna_violations"
+dict set counts router_violations $router_violations
+dict set counts antenna_violations $antenna_violations
 report_design_area
 foreach corner $corners {
   report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end
@@ -214,4 +265,5 @@ report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 -format full_clock_expanded \
   > $flow_dir/09_eco.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/09_eco.drv.rpt
+report_summary $counts $before $after
 puts [format "eco: %d s" [expr {[clock seconds] - $start_time}]]
