@@ -146,7 +146,7 @@ FINAL_GDS := $(FLOW_DIR)/10_finish.gds
 FINAL_PNG := $(FLOW_DIR)/10_finish.png
 SIGNOFF_TIMEOUT ?= 10800
 
-.PHONY: cts route eco test-eco gds signoff slack check-final test-check-final antenna-strict
+.PHONY: cts route eco test-eco test-eco-buffer test-eco-hold test-eco-no-change gds signoff slack check-final test-check-final antenna-strict
 
 cts: $(CTS_DB)
 
@@ -168,29 +168,73 @@ $(ECO_DB): $(ROUTED_DB) flow/eco.tcl
 	$(call stage,eco,$<)
 
 ECO_TEST_DIR ?= $(BUILD)/eco_test
+# constraints that the routed layout was closed with
+ECO_SDC ?= $(FLOW_SDC)
+ECO_SWITCHES = $(if $(ECO_REPAIRS),ECO_REPAIRS="$(ECO_REPAIRS)") $(if $(ECO_SETUP_MOVES),ECO_SETUP_MOVES="$(ECO_SETUP_MOVES)")
+
+# a damaging script on a copy of the routed layout, then the stage on the damaged copy, in folder $(2)
+define eco_case
+	@mkdir -p $(2)
+	FLOW_DIR=$(2) FLOW_SDC=$(ECO_SDC) FLOW_FROM=$(ROUTED_DB) \
+	  $(LAYOUT) $(1) > $(2)/09_damaged.log 2>&1 || { tail -20 $(2)/09_damaged.log; exit 1; }
+	FLOW_DIR=$(2) FLOW_SDC=$(ECO_SDC) FLOW_FROM=$(2)/09_damaged.odb $(ECO_SWITCHES) \
+	  $(LAYOUT) flow/eco.tcl > $(2)/09_eco.log 2>&1 || { tail -20 $(2)/09_eco.log; exit 1; }
+	grep "^eco: summary" $(2)/09_eco.log
+endef
+
+# one field of the stage's summary line, against an extended regular expression
+define eco_field
+	grep -qE "^eco: summary.* $(2) $(3)( |$$)" $(1) || { echo "eco: summary field $(2) does not match $(3)"; exit 1; }
+endef
+
+COUNT := [1-9][0-9]*
+NEGATIVE := -[0-9]+\.[0-9]+
+NOT_NEGATIVE := [0-9]+\.[0-9]+
 
 # the stage must bring a routed layout with a slowed setup path back to positive slack, routed clean,
 # and stop on a database that it cannot read
 test-eco: $(ROUTED_DB) flow/eco.tcl tests/cases/eco_slow_path.tcl
-	@mkdir -p $(ECO_TEST_DIR)
-	FLOW_DIR=$(ECO_TEST_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_FROM=$(ROUTED_DB) \
-	  $(LAYOUT) tests/cases/eco_slow_path.tcl > $(ECO_TEST_DIR)/09_damaged.log 2>&1 \
-	  || { tail -20 $(ECO_TEST_DIR)/09_damaged.log; exit 1; }
-	FLOW_DIR=$(ECO_TEST_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_FROM=$(ECO_TEST_DIR)/09_damaged.odb \
-	  $(LAYOUT) flow/eco.tcl > $(ECO_TEST_DIR)/09_eco.log 2>&1 || { tail -20 $(ECO_TEST_DIR)/09_eco.log; exit 1; }
-	grep -E "^eco: before setup worst +-[0-9.]+ ns" $(ECO_TEST_DIR)/09_eco.log
-	grep -E "^eco: after setup worst +[0-9.]+ ns" $(ECO_TEST_DIR)/09_eco.log
-	grep -E "^eco: after hold +worst +[0-9.]+ ns" $(ECO_TEST_DIR)/09_eco.log
-	! grep "^eco: no change" $(ECO_TEST_DIR)/09_eco.log
-	grep -E "^eco: [0-9]+ buffers inserted, [0-9]+ removed, [0-9]+ cells resized, [0-9]+ moved, [1-9][0-9]* nets rerouted" \
-	  $(ECO_TEST_DIR)/09_eco.log
-	grep "^eco: router violations 0$$" $(ECO_TEST_DIR)/09_eco.log
+	$(call eco_case,tests/cases/eco_slow_path.tcl,$(ECO_TEST_DIR))
+	$(call eco_field,$(ECO_TEST_DIR)/09_eco.log,setup_worst_before,$(NEGATIVE))
+	$(call eco_field,$(ECO_TEST_DIR)/09_eco.log,setup_worst_after,$(NOT_NEGATIVE))
+	$(call eco_field,$(ECO_TEST_DIR)/09_eco.log,hold_worst_after,$(NOT_NEGATIVE))
+	$(call eco_field,$(ECO_TEST_DIR)/09_eco.log,resized,$(COUNT))
+	$(call eco_field,$(ECO_TEST_DIR)/09_eco.log,rerouted,$(COUNT))
+	$(call eco_field,$(ECO_TEST_DIR)/09_eco.log,router_violations,0)
 	@mkdir -p $(ECO_TEST_DIR)/truncated
 	head -c 4096 $(ROUTED_DB) > $(ECO_TEST_DIR)/truncated/09_detail_route.odb
-	! FLOW_DIR=$(ECO_TEST_DIR)/truncated FLOW_SDC=$(FLOW_SDC) FLOW_FROM=$(ECO_TEST_DIR)/truncated/09_detail_route.odb \
+	! FLOW_DIR=$(ECO_TEST_DIR)/truncated FLOW_SDC=$(ECO_SDC) FLOW_FROM=$(ECO_TEST_DIR)/truncated/09_detail_route.odb \
 	  $(LAYOUT) flow/eco.tcl > $(ECO_TEST_DIR)/truncated/09_eco.log 2>&1
 	! grep "^eco:" $(ECO_TEST_DIR)/truncated/09_eco.log
 	test ! -e $(ECO_TEST_DIR)/truncated/09_eco.odb
+
+# the stage must buffer a setup path whose driver was given a far load, which sizing alone cannot mend
+test-eco-buffer: $(ROUTED_DB) flow/eco.tcl tests/cases/eco_far_load.tcl tests/eco/extract.tcl
+	$(call eco_case,tests/cases/eco_far_load.tcl,$(ECO_TEST_DIR)/far_load)
+	$(call eco_field,$(ECO_TEST_DIR)/far_load/09_eco.log,setup_worst_before,$(NEGATIVE))
+	$(call eco_field,$(ECO_TEST_DIR)/far_load/09_eco.log,setup_worst_after,$(NOT_NEGATIVE))
+	$(call eco_field,$(ECO_TEST_DIR)/far_load/09_eco.log,hold_worst_after,$(NOT_NEGATIVE))
+	$(call eco_field,$(ECO_TEST_DIR)/far_load/09_eco.log,buffers,$(COUNT))
+	$(call eco_field,$(ECO_TEST_DIR)/far_load/09_eco.log,router_violations,0)
+
+# the stage must pad the short paths into a register whose clock was made late, routed clean
+test-eco-hold: $(ROUTED_DB) flow/eco.tcl tests/cases/eco_short_path.tcl tests/eco/extract.tcl
+	$(call eco_case,tests/cases/eco_short_path.tcl,$(ECO_TEST_DIR)/short_path)
+	$(call eco_field,$(ECO_TEST_DIR)/short_path/09_eco.log,hold_worst_before,$(NEGATIVE))
+	$(call eco_field,$(ECO_TEST_DIR)/short_path/09_eco.log,hold_worst_after,$(NOT_NEGATIVE))
+	$(call eco_field,$(ECO_TEST_DIR)/short_path/09_eco.log,setup_worst_after,$(NOT_NEGATIVE))
+	$(call eco_field,$(ECO_TEST_DIR)/short_path/09_eco.log,hold_cells,$(COUNT))
+	$(call eco_field,$(ECO_TEST_DIR)/short_path/09_eco.log,router_violations,0)
+
+# the stage must pass a layout that needs nothing on unchanged
+test-eco-no-change: $(ROUTED_DB) flow/eco.tcl
+	@mkdir -p $(ECO_TEST_DIR)/no_change
+	FLOW_DIR=$(ECO_TEST_DIR)/no_change FLOW_SDC=$(ECO_SDC) FLOW_FROM=$(ROUTED_DB) $(ECO_SWITCHES) \
+	  $(LAYOUT) flow/eco.tcl > $(ECO_TEST_DIR)/no_change/09_eco.log 2>&1 || { tail -20 $(ECO_TEST_DIR)/no_change/09_eco.log; exit 1; }
+	grep "^eco: summary" $(ECO_TEST_DIR)/no_change/09_eco.log
+	grep -q "^eco: no change$$" $(ECO_TEST_DIR)/no_change/09_eco.log
+	grep -q "^eco: summary resized 0 buffers 0 hold_cells 0 removed 0 moved 0 rerouted 0 " $(ECO_TEST_DIR)/no_change/09_eco.log
+	cmp $(ROUTED_DB) $(ECO_TEST_DIR)/no_change/09_eco.odb
 
 gds: $(FINAL_GDS) $(FINAL_PNG)
 
