@@ -8,12 +8,12 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 # so that a test can see the stage fail without one
 set repairs {limits setup hold}
 if {[info exists ::env(ECO_REPAIRS)]} { set repairs $::env(ECO_REPAIRS) }
-set setup_moves size,buffer
+set setup_moves sizeup,buffer
 if {[info exists ::env(ECO_SETUP_MOVES)]} { set setup_moves $::env(ECO_SETUP_MOVES) }
 
-# hold is mended on extracted wires to a small margin of its own, so that paths which only miss the flow's
-# margin for estimated wires keep their cells
-set eco_hold_margin 0.03
+# hold is mended on extracted wires without the flow's margin for estimated wires, because repair also pads
+# ends that meet its margin narrowly, which would add cells all over a layout that only has one miss
+set eco_hold_margin 0.0
 
 set tech [ord::get_db_tech]
 set via_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
@@ -152,13 +152,12 @@ if {$repair_limits} {
 }
 # cells that stay keep their size and place, so that only new and larger cells need room
 if {$repair_setup} {
-  repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves -skip_size_down -skip_cell_moves
+  repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves -skip_size_down
 }
 set cells_setup [cell_snapshot]
 
-# only ends that miss the margin are padded
 if {"hold" in $repairs && [sta::worst_slack -min] < 0.0} {
-  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+  repair_timing -hold -hold_margin $eco_hold_margin
 }
 global_connect
 

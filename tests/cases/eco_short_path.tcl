@@ -17,9 +17,9 @@ set register ""
 foreach path_end [find_timing_paths -path_delay min -path_group core_clk -scenes fast \
     -group_path_count 200 -endpoint_path_count 1] {
   set pin [$path_end pin]
-  set cell [get_cells -of_objects $pin]
-  if {![get_property $cell is_sequential] || [get_property $cell is_macro]} continue
-  set name [get_full_name $cell]
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set master [[$block findInst $name] getMaster]
+  if {![$master isSequential] || [$master isBlock]} continue
   if {[get_pins -quiet $name/Q] eq "" || [get_property [get_pins $name/Q] slack_max] < $setup_reserve} continue
   set register $name
   set hold_slack [sta::time_sta_ui [$path_end slack]]
