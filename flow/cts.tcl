@@ -80,6 +80,28 @@ foreach inst $srams {
   set_dont_touch $buffer
   puts [format "cts: %s on %s, %.0f um from its tap" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+# a clock gate has drive 1 only, so where the tree put the first buffer of its branch far away, a strong buffer
+# beside the gate drives that wire
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  if {$reach < $gate_reach * $dbu} continue
+  set buffer [insert_buffer -buffer_cell $sram_clock_buffer -net [get_nets [$net getName]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name gate_clkbuf -net_name gate_clknet]
+  set_dont_touch $buffer
+  incr gate_buffers
+}
+puts "cts: $gate_buffers clock gates with a buffer beside them"
+
 estimate_parasitics -placement
 set report [open $flow_dir/07_cts.clock.rpt w]
 puts $report [format "register mean arrival, slow corner: %.3f ns" $register_mean]
@@ -100,7 +122,7 @@ report_checks -path_delay min -group_path_count 5 -format end
 
 # setup and hold at both corners
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement

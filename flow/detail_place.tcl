@@ -9,7 +9,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 
 # setup repair on the legal placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 global_connect
 detailed_placement
 optimize_mirroring

@@ -124,22 +124,55 @@ set ring_x [snap [expr {$core_left + 4.8}] $site_width]
 place_row [concat ring_out [bus scan_out 9] scan_en test_mode] $ring_x $die_top $pin_pitch
 place_row [concat ring_in [bus scan_in 9]] $ring_x 0 $pin_pitch
 
-# register file and comparators in one region under the parameter SRAMs
-set region_box [list \
+# regions sized from their cells' area, each on the row and site grid
+proc cell_area_of {patterns} {
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+        break
+      }
+    }
+  }
+  return $area
+}
+proc add_region {name patterns box} {
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region {*}[lmap v $box { expr {round($v * $::dbu)} }]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$::block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "floorplan: region $name [lmap v $box { format %.2f $v }] holds $members cells"
+}
+
+# register file and comparators under the parameter SRAMs, its east edge where the match unit is placed
+add_region regfile {u_cluster_regfile.*} [list \
   [snap [expr {$core_left + $core_width * $regfile_x0}] $site_width] \
   [snap [expr {$core_bottom + $core_height * $regfile_y0}] $row_height] \
   [snap [expr {$core_left + $core_width * $regfile_x1}] $site_width] \
   [snap [expr {$core_bottom + $core_height * $regfile_y1}] $row_height]]
-set region [odb::dbRegion_create $block regfile]
-odb::dbBox_create $region {*}[lmap v $region_box { expr {round($v * $dbu)} }]
-set group [odb::dbGroup_create $region regfile]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match "u_cluster_regfile.*" [$inst getName]]} {
-    $group addInst $inst
-    incr members
-  }
-}
-puts "floorplan: register file region $region_box holds $members cells"
+
+# network with its MAC lanes in the band over the east weight SRAMs, a few rows above their output registers so
+# that the registers' clock gates keep room for the tree below them
+set weight_left [lindex [[macro_of u_weight_sram0] getLocation] 0]
+set weight_right [[[macro_of u_weight_sram3] getBBox] xMax]
+set weight_top [expr {[[[macro_of u_weight_sram0] getBBox] yMax] / double($dbu)}]
+set network_centre [expr {($weight_left + $weight_right) / 2.0 / $dbu + $network_offset}]
+set network_bottom [snap [expr {$weight_top + $macro_halo + ($sram_register_rows + $network_gap_rows) * $row_height}] $row_height]
+set network_width [expr {[cell_area_of u_network.*] / $network_density / $network_height}]
+add_region network {u_network.*} [list \
+  [snap [expr {$network_centre - $network_width / 2.0}] $site_width] $network_bottom \
+  [snap [expr {$network_centre + $network_width / 2.0}] $site_width] \
+  [snap [expr {$network_bottom + $network_height}] $row_height]]
 
 save_stage 01_floorplan

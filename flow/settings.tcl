@@ -19,6 +19,10 @@ set regfile_x0 0.33
 set regfile_x1 0.63
 set regfile_y0 0.45
 set regfile_y1 0.90
+set network_density 0.45
+set network_height 260.0
+set network_offset 440.0
+set network_gap_rows 4
 
 # scan
 set scan_twin {
@@ -34,6 +38,12 @@ set sync_first_stages {*.meta* *.stage1*}
 set place_density 0.60
 set port_register_reach 50.0
 set setup_margin 0.05
+set sram_register_rows 2
+
+# cell-area budget of the repairs, in percent of the core with the SRAMs: placement and the clock tree stop
+# short of global routing's, which stops short of the utilization window's 52%
+set repair_max_utilization 51.3
+set route_max_utilization 51.9
 
 # power grid
 set rail_width 0.44
@@ -56,6 +66,7 @@ set sram_clock_lead 0.4
 set sram_tap_window_min 0.1
 set sram_tap_window_max 0.4
 set sram_clock_buffer sg13g2_buf_8
+set gate_reach 60.0
 set hold_margin 0.1
 
 # global routing
