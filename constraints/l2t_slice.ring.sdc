@@ -1,5 +1,7 @@
 # core clock
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
+# the speed grade's PERIOD, or 7.5 ns (133 MHz) when it is not set
+set core_period [expr {[info exists ::PERIOD] ? $::PERIOD : 7.5}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -11,6 +13,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+
+# transition and fanout, equal to the flow's
+set_max_transition 0.59 [current_design]
+set_max_transition -clock_path 0.25 [all_clocks]
+set_max_fanout 8 [current_design]
 
 # test control
 # test_mode and scan_en are held low by the chip while the ring loads the registers
@@ -54,13 +61,13 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[8]}]
 # clock domain crossings
 # the ring bridge hands requests and acknowledges over two-flop synchronizers, so the data path only needs a
 # bound of one core period against skew, and hold between the unrelated clocks has no meaning
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 7.5
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 7.5
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # asynchronous resets
 # both resets assert asynchronously and are released by their reset_sync, so only a bound is kept
 set reset_ports [get_ports {core_rst_n ring_rst_n}]
-set_max_delay -ignore_clock_latency -from $reset_ports 7.5
+set_max_delay -ignore_clock_latency -from $reset_ports $core_period
 set_false_path -hold -from $reset_ports

@@ -8,6 +8,11 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# transition and fanout, equal to the flow's
+set_max_transition 0.59 [current_design]
+set_max_transition -clock_path 0.25 [all_clocks]
+set_max_fanout 8 [current_design]
+
 # test control
 # test_mode is held high for the whole test, which bypasses the reset synchronizers and blocks SRAM writes
 set_case_analysis 1 [get_ports test_mode]
