@@ -15,6 +15,19 @@ PLACED_DEF := $(FLOW_DIR)/06_detail_place.def
 PLACED_NETLIST := $(FLOW_DIR)/06_detail_place.v
 EQUIV_DIR ?= $(BUILD)/equivalence
 
+# speed grades, both judged on one layout: the suffix of each one's configuration and files, and its core_clk period
+GRADES := 133 150
+GRADE_SUFFIX_133 :=
+GRADE_SUFFIX_150 := _150
+GRADE_PERIOD_133 := 7.5
+GRADE_PERIOD_150 := 6.666
+CONFIGS := $(foreach grade,$(GRADES),$(TOP)$(GRADE_SUFFIX_$(grade)))
+# the grade of the checks that take one at a time
+GRADE ?= 133
+ifeq ($(GRADE_PERIOD_$(GRADE)),)
+$(error GRADE $(GRADE) is not one of $(GRADES))
+endif
+
 export PDK_ROOT FLOW_HOME
 
 .PHONY: synth check-reset-paths test-check-reset-paths floorplan place early check-floorplan test-check-floorplan test-check-utilization equivalence test-equivalence check-place test-check-place picture ci clean
@@ -73,9 +86,36 @@ $(PLACED_NETLIST): $(PLACED_DEF)
 	  | $(LAYOUT) /dev/stdin > $(FLOW_DIR)/06_detail_place_netlist.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/06_detail_place_netlist.log; exit 1; }
 
+# design file of the 150 MHz grade, design.json with core_clk at that grade's period
+DESIGN_JSON ?= design.json
+GRADE_DESIGN_DIR ?= $(BUILD)/design_grade
+
+.PHONY: design-grade check-design-grade test-check-design-grade
+
+design-grade:
+	$(PYTHON_EXE) scripts/design_grade.py design.json core_clk $(GRADE_PERIOD_150) > design_150.json.new
+	mv design_150.json.new design_150.json
+
+# the committed file must be the one that the script writes from DESIGN_JSON
+check-design-grade:
+	@mkdir -p $(GRADE_DESIGN_DIR)
+	$(PYTHON_EXE) scripts/design_grade.py $(DESIGN_JSON) core_clk $(GRADE_PERIOD_150) > $(GRADE_DESIGN_DIR)/design_150.json
+	diff design_150.json $(GRADE_DESIGN_DIR)/design_150.json
+
+# the check must refuse a design file that has lost a bench run since design_150.json was written
+test-check-design-grade:
+	@mkdir -p $(GRADE_DESIGN_DIR)
+	sed '/"+test=framing",/d' design.json > $(GRADE_DESIGN_DIR)/fewer_runs.json
+	! cmp -s design.json $(GRADE_DESIGN_DIR)/fewer_runs.json || { echo "no bench run removed"; exit 1; }
+	! $(MAKE) --no-print-directory check-design-grade DESIGN_JSON=$(GRADE_DESIGN_DIR)/fewer_runs.json \
+	  GRADE_DESIGN_DIR=$(GRADE_DESIGN_DIR)/fewer_runs > $(GRADE_DESIGN_DIR)/fewer_runs.log 2>&1
+	grep '^< *"+test=framing",$$' $(GRADE_DESIGN_DIR)/fewer_runs.log
+
 # checks on the placed design
 early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(TOP).early
+	for config in $(CONFIGS); do \
+	  signoff run signoff/$$config.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$$config.early || status=1; \
+	done; exit $${status:-0}
 
 check-floorplan: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) STAGE=placed openroad -no_splash -exit scripts/check_floorplan.tcl
