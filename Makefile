@@ -246,22 +246,29 @@ $(FINAL_PNG): $(FINAL_DEF) scripts/layout_image.tcl
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
 	  > $(FLOW_DIR)/10_finish.png.log 2>&1 || { tail -20 $(FLOW_DIR)/10_finish.png.log; exit 1; }
 
-# sign-off of the routed layout, every check, and the timing checks alone between layouts
-# the project's own checks run after it, and only SIGNOFF PASS ends the target without an error
+# sign-off of the routed layout at each grade, every check, and the timing checks alone between layouts
+# the configurations run one after the other, because both record their figures in runs/signoff.csv
+# the project's own checks run after them, and only SIGNOFF PASS from both ends the target without an error
 signoff: $(FINAL_GDS) $(FINAL_PNG)
 	@mkdir -p $(BUILD)/signoff
-	-timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log
+	for config in $(CONFIGS); do \
+	  timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$$config.toml --record --out $(BUILD)/signoff/$$config \
+	    | tee $(BUILD)/signoff/$$config.log; \
+	done
 	$(MAKE) --no-print-directory check-final check-power-sources scan-sim scan-sim-final reset-sim prove-mutant paths check-reset-output
-	$(MAKE) --no-print-directory reset-sdf-sim CORNER=slow
-	$(MAKE) --no-print-directory reset-sdf-sim CORNER=fast
-	tail -n 1 $(BUILD)/signoff/$(TOP).log | grep "^SIGNOFF PASS"
+	for grade in $(GRADES); do \
+	  for corner in slow fast; do $(MAKE) --no-print-directory reset-sdf-sim CORNER=$$corner GRADE=$$grade || exit 1; done; \
+	done
+	for config in $(CONFIGS); do tail -n 1 $(BUILD)/signoff/$$config.log | grep "^SIGNOFF PASS" || status=1; done; \
+	  exit $${status:-0}
 
 # the stricter antenna deck on the final GDS
 antenna-strict: $(FINAL_GDS)
 	sh scripts/antenna_strict.sh $(FINAL_GDS) $(BUILD)/antenna
 
 slack: $(FINAL_GDS)
-	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff/slack
+	$(foreach grade,$(GRADES),timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP)$(GRADE_SUFFIX_$(grade)).toml \
+	  --only slack,electrical --out $(BUILD)/signoff/slack$(GRADE_SUFFIX_$(grade)) || status=1;) exit $${status:-0}
 
 # feed points of the drop analysis: the chip's TopMetal2 straps over the TopMetal1 pins
 POWER_SOURCES := signoff/$(TOP).power.toml
@@ -288,17 +295,22 @@ test-check-power-sources: $(FINAL_DEF)
 	  > $(BUILD)/power_sources/missing_point.log 2>&1
 	grep '^> .*"TopMetal1", 247.000, 400.000' $(BUILD)/power_sources/missing_point.log
 
-# worst routed paths by group, setup at the slow corner and hold at the fast one, each mode and corner alone
+# worst routed paths by group, setup at the slow corner and hold at the fast one, each grade, mode and corner alone
 PATHS_DIR ?= $(BUILD)/paths
-PATH_REPORTS := $(foreach mode,func ring shift,$(foreach corner,slow fast,$(PATHS_DIR)/$(mode).$(corner).rpt))
+MODE_SDCS := $(foreach mode,func ring shift,constraints/$(TOP).$(mode).sdc)
+PATH_REPORTS := $(foreach grade,$(GRADES),$(foreach mode,func ring shift,\
+  $(foreach corner,slow fast,$(PATHS_DIR)$(GRADE_SUFFIX_$(grade))/$(mode).$(corner).rpt)))
 
 paths: $(PATH_REPORTS)
 
-$(PATHS_DIR)/%.rpt: $(FINAL_DEF) scripts/routed_paths.tcl
-	@mkdir -p $(PATHS_DIR)
-	NETLIST=$(FLOW_DIR)/10_finish.v SPEF=$(FLOW_DIR)/10_finish.$(word 2,$(subst ., ,$*)).spef \
-	  CORNER=$(word 2,$(subst ., ,$*)) MODE=$(word 1,$(subst ., ,$*)) OUT=$@ \
-	  sta -no_splash -exit scripts/routed_paths.tcl > $(PATHS_DIR)/$*.log 2>&1 || { tail -5 $(PATHS_DIR)/$*.log; exit 1; }
+define routed_paths
+$(PATHS_DIR)$(GRADE_SUFFIX_$(1))/%.rpt: $(FINAL_DEF) scripts/routed_paths.tcl $(MODE_SDCS)
+	@mkdir -p $$(@D)
+	NETLIST=$(FLOW_DIR)/10_finish.v SPEF=$(FLOW_DIR)/10_finish.$$(word 2,$$(subst ., ,$$*)).spef \
+	  CORNER=$$(word 2,$$(subst ., ,$$*)) MODE=$$(word 1,$$(subst ., ,$$*)) PERIOD=$(GRADE_PERIOD_$(1)) OUT=$$@ \
+	  sta -no_splash -exit scripts/routed_paths.tcl > $$(basename $$@).log 2>&1 || { tail -5 $$(basename $$@).log; exit 1; }
+endef
+$(foreach grade,$(GRADES),$(eval $(call routed_paths,$(grade))))
 
 # rec_valid must fall within RESET_OUTPUT_NS of core_rst_n at the slow corner
 RESET_OUTPUT_NS ?= 7.5
@@ -486,8 +498,8 @@ test-check-view-timing: $(VIEW_CHECK_DIR)/layout.func.slow.slack $(VIEWS_DIR)/$(
 	grep "^FAIL port slacks" $(VIEW_CHECK_DIR)/late_output/compare.log
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(ECO_TEST_DIR) $(BUILD)/views $(BUILD)/signoff/$(TOP).early \
-	  $(SDF_DIR) $(RESET_SDF_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(ECO_TEST_DIR) $(BUILD)/views $(SDF_DIR) \
+	  $(foreach grade,$(GRADES),$(BUILD)/signoff/$(TOP)$(GRADE_SUFFIX_$(grade)).early $(RESET_SDF_DIR)$(GRADE_SUFFIX_$(grade)))
 
 # scan shift simulation of the placed netlist, four-state reset simulation of the RTL
 include tools/simulation.mk
@@ -571,23 +583,29 @@ $(SDF_DIR)/$(TOP)_%.sdf $(SDF_DIR)/$(TOP)_%.port_timing: $(FINAL_DEF) scripts/wr
 	  SDF_PORT_TIMING=$(SDF_DIR)/$(TOP)_$*.port_timing $(LAYOUT) scripts/write_sdf.tcl > $(SDF_DIR)/write_sdf_$*.log 2>&1 \
 	  || { tail -20 $(SDF_DIR)/write_sdf_$*.log; exit 1; }
 
-# the bench's core and ring reset tests on the routed netlist, at CORNER
+# the bench's core and ring reset tests on the routed netlist, at CORNER and the period of GRADE
 CORNER ?= slow
 RESET_SDF_DIR ?= $(BUILD)/reset_sdf
 RESET_SDF_TESTS ?= core_reset ring_reset
 
 define reset_sdf_sim
-	SIMULATE_SDF="$(SIMULATE_SDF)" PYTHON_EXE=$(SIM_PYTHON) sh scripts/reset_sdf_sim.sh $(1) $(2) \
+	SIMULATE_SDF="$(SIMULATE_SDF)" PYTHON_EXE=$(SIM_PYTHON) PERIOD=$(GRADE_PERIOD_$(GRADE)) sh scripts/reset_sdf_sim.sh $(1) $(2) \
 	  $(SDF_DIR)/$(TOP)_$(CORNER).port_timing $(CORNER) $(3) $(4)
 endef
 
 reset-sdf-sim: $(FINAL_NETLIST) $(SDF_DIR)/$(TOP)_$(CORNER).sdf tests/sdf/port_timing.sv
-	$(call reset_sdf_sim,$(FINAL_NETLIST),$(SDF_DIR)/$(TOP)_$(CORNER).sdf,$(RESET_SDF_DIR)/$(CORNER),$(RESET_SDF_TESTS))
+	$(call reset_sdf_sim,$(FINAL_NETLIST),$(SDF_DIR)/$(TOP)_$(CORNER).sdf,$(RESET_SDF_DIR)$(GRADE_SUFFIX_$(GRADE))/$(CORNER),$(RESET_SDF_TESTS))
 
 # the check must fail when the bridge's acknowledge reaches the ring 100 ns late, so that a write done
-# just before a short core reset is reported as failed
+# just before a short core reset is reported as failed, and on a run judged at the other grade's period
+OTHER_PERIOD := $(if $(filter 150,$(GRADE)),$(GRADE_PERIOD_133),$(GRADE_PERIOD_150))
+
 test-reset-sdf-sim: $(FINAL_NETLIST) $(SDF_DIR)/$(TOP)_$(CORNER).sdf tests/sdf/port_timing.sv
 	@mkdir -p $(RESET_SDF_DIR)/late_ack
 	$(SIM_PYTHON) tests/cases/reset_sdf_late_ack.py $(SDF_DIR)/$(TOP)_$(CORNER).sdf $(RESET_SDF_DIR)/late_ack/late_ack.sdf
 	! $(call reset_sdf_sim,$(FINAL_NETLIST),$(RESET_SDF_DIR)/late_ack/late_ack.sdf,$(RESET_SDF_DIR)/late_ack,core_reset)
 	grep "short core reset .*: write of [A-Z]* failed but [A-Z]* reads" $(RESET_SDF_DIR)/late_ack/core_reset/verdict.txt
+	! $(SIM_PYTHON) scripts/reset_sdf_check.py $(RESET_SDF_DIR)/late_ack/core_reset/sim.log \
+	  $(RESET_SDF_DIR)/late_ack/core_reset/checks.tsv $(SDF_DIR)/$(TOP)_$(CORNER).port_timing core_reset $(CORNER) 0 \
+	  $(OTHER_PERIOD) > $(RESET_SDF_DIR)/late_ack/other_period.txt
+	grep "the bench ran core_clk at [0-9.]* ns, not $(OTHER_PERIOD) ns" $(RESET_SDF_DIR)/late_ack/other_period.txt

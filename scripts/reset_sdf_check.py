@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
 # verdict on one reset test of the routed netlist with cell delays
-# usage: reset_sdf_check.py SIM_LOG CHECKS_TSV PORT_TIMING TEST CORNER SIMULATOR_EXIT
+# usage: reset_sdf_check.py SIM_LOG CHECKS_TSV PORT_TIMING TEST CORNER SIMULATOR_EXIT PERIOD_NS
 import csv
 import re
 import sys
 
-CORE_PERIOD_PS = 7500
 RING_DOMAIN = ("u_ring_node.", "u_ring_reset_sync.")
 ASYNC_SYNCHRONIZER = re.compile(r"^u_(core|config|ring)_reset_sync\.stage[12]\$")
 DATA_SYNCHRONIZER = re.compile(r"\.u_sync_\w+\.meta\$")
@@ -15,7 +14,8 @@ SCOPE = "l2t_tb.dut.routed."
 
 
 def main():
-    log_path, checks_path, port_timing_path, test, corner, simulator_exit = sys.argv[1:7]
+    log_path, checks_path, port_timing_path, test, corner, simulator_exit, period = sys.argv[1:8]
+    core_period_ps = round(float(period) * 1000)
     faults = []
     notes = []
     try:
@@ -41,7 +41,15 @@ def main():
                 faults.append(annotation[0])
             notes.append(f"{matched} cells annotated, {full} of {annotatable} fully")
 
-    # bench
+    # bench, at the grade's period
+    started = [re.match(r"run \w+, core_clk ([0-9.]+) ns", line) for line in lines]
+    started = [float(match.group(1)) for match in started if match]
+    if not started:
+        faults.append("no line that gives the bench's core_clk period")
+    elif abs(started[0] - float(period)) > 0.01:
+        faults.append(f"the bench ran core_clk at {started[0]} ns, not {period} ns")
+    else:
+        notes.append(f"core_clk {period} ns")
     bench_fails = [line for line in lines if line.startswith("BENCH FAIL")]
     if not any(line == "BENCH PASS" for line in lines):
         faults.append("no BENCH PASS")
@@ -159,7 +167,7 @@ def main():
         elif DATA_SYNCHRONIZER.search(instance) and check in ("setup", "hold", "setuphold"):
             counts["at synchronizer inputs"] += 1
         elif standard_cell and not ring and not instance.startswith(CONFIG_CLOCK_GATE) \
-                and first_edge(clock, falls["core_rst_n"], lambda fall: CORE_PERIOD_PS):
+                and first_edge(clock, falls["core_rst_n"], lambda fall: core_period_ps):
             counts["first core_clk edge behind a core reset"] += 1
         elif standard_cell and ring and first_edge(clock, falls["ring_rst_n"], ring_period_at):
             counts["first ring_clk edge behind a ring reset"] += 1

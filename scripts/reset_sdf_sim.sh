@@ -1,6 +1,6 @@
 #!/bin/sh
 # NETLIST SDF PORT_TIMING CORNER OUT_DIR TEST...
-# the bench's reset tests on the routed netlist with the delays of one corner
+# the bench's reset tests on the routed netlist with the delays of one corner, with core_clk at PERIOD (7.5 ns if unset)
 set -eu
 netlist=$1
 sdf=$2
@@ -9,6 +9,7 @@ corner=$4
 out=$5
 shift 5
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+period=${PERIOD:-7.5}
 
 [ -n "${SIMULATE_SDF:-}" ] || { echo "reset sdf simulation: no simulator command in SIMULATE_SDF"; exit 1; }
 for file in "$netlist" "$sdf" "$port_timing"; do
@@ -49,11 +50,11 @@ for test in "$@"; do
   start=$(date +%s)
   status=0
   $SIMULATE_SDF "$run" "$out/files.f" l2t_tb l2t_tb.dut.routed "$out/netlist.sdf" $delays \
-    +test=$test +core_arrival_ns=$core_arrival +ring_arrival_ns=$ring_arrival || status=$?
-  echo "reset sdf simulation: $test at the $corner corner, simulator exit $status, $(( $(date +%s) - start )) s"
+    +test=$test +period_ns=$period +core_arrival_ns=$core_arrival +ring_arrival_ns=$ring_arrival || status=$?
+  echo "reset sdf simulation: $test at the $corner corner and $period ns, simulator exit $status, $(( $(date +%s) - start )) s"
   verdict=0
   ${PYTHON_EXE:-python3} scripts/reset_sdf_check.py "$run/sim.log" "$run/checks.tsv" "$port_timing" "$test" "$corner" $status \
-    > "$run/verdict.txt" || verdict=$?
+    "$period" > "$run/verdict.txt" || verdict=$?
   cat "$run/verdict.txt"
   [ "$verdict" -eq 0 ] || result=1
 done

@@ -1,4 +1,5 @@
-# sta -exit scripts/routed_paths.tcl, with NETLIST, SPEF, CORNER (slow or fast), MODE (func, ring or shift) and OUT
+# sta -exit scripts/routed_paths.tcl, with NETLIST, SPEF, CORNER (slow or fast), MODE (func, ring or shift), OUT and
+# PERIOD, the core_clk period of the speed grade, which the mode SDCs take as the sign-off gives it
 # one corner a session, so that each corner's delays stand alone
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner $::env(CORNER)
@@ -12,6 +13,7 @@ foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} 
 read_verilog $::env(NETLIST)
 link_design l2t_slice
 set ::clock_tree_built 1
+set ::PERIOD $::env(PERIOD)
 read_sdc [file dirname [info script]]/../constraints/l2t_slice.$mode.sdc
 read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
@@ -36,7 +38,7 @@ if {$mode eq "shift"} {
 }
 
 set file [open $::env(OUT) w]
-puts $file "mode $mode, corner $corner, [expr {$delay eq "max" ? "setup" : "hold"}]"
+puts $file "mode $mode, corner $corner, [expr {$delay eq "max" ? "setup" : "hold"}], core_clk [format %g [get_property [get_clocks core_clk] period]] ns"
 foreach {name filter} $groups {
   set paths [find_timing_paths -path_delay $delay {*}$filter -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
