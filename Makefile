@@ -352,8 +352,11 @@ VIEWS_SDC := constraints/$(TOP).views.sdc
 FINAL_DB := $(FLOW_DIR)/10_finish.odb
 MODES := func ring shift
 CORNERS := slow fast
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .pins .v _slow.spef _fast.spef .gds) \
-  $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
+# a chip SDC of each mode for each grade, and the other views for both
+CHIP_SDCS := $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)$(GRADE_SUFFIX_$(grade)).$(mode).sdc))
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .pins .v _slow.spef _fast.spef .gds) $(CHIP_SDCS)
+GRADE_NOTE := chip SDCs by speed grade: $(foreach grade,$(GRADES),$(TOP)$(GRADE_SUFFIX_$(grade)).MODE.sdc at \
+  $(GRADE_PERIOD_$(grade)) ns ($(grade) MHz),) and every other view for both
 STAMP := $(VIEWS_DIR)/stamp
 # an OpenSTA session passes only without a warning, since an unmatched name or an unannotated pin is one
 STA_CLEAN = || { tail -20 $(1); exit 1; }; ! grep -i "warning\|error" $(1)
@@ -374,7 +377,7 @@ define view
 	FLOW_DIR=$(FLOW_DIR) FLOW_FROM=$(FINAL_DB) FLOW_SDC=$(VIEWS_SDC) VIEW_CORNER=$(1) \
 	  VIEW_LIB=$(VIEWS_DIR)/$(TOP)_$(1).lib $(if $(2),VIEW_LEF=$(2)) \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
-	sed -i "1i /* $$(cat $(STAMP)) */" $(VIEWS_DIR)/$(TOP)_$(1).lib
+	sed -i "1i /* $$(cat $(STAMP)) */\n/* $(GRADE_NOTE) */" $(VIEWS_DIR)/$(TOP)_$(1).lib
 endef
 
 $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef &: $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(VIEWS_SDC) $(STAMP)
@@ -403,7 +406,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	cp $< $@
 
 $(VIEWS_DIR)/$(TOP).manifest: $(VIEWS) $(STAMP)
-	{ cat $(STAMP); cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS)); } > $@
+	{ cat $(STAMP); echo "$(GRADE_NOTE)"; cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS)); } > $@
 
 # chip SDC of each mode, from the sign-off SDC, with the budgets moved to the clock pin by the mean
 # register arrival of each corner
@@ -413,14 +416,20 @@ $(VIEWS_DIR)/arrival_%.txt: $(FINAL_DEF) scripts/clock_arrival.tcl scripts/sta_d
 	  sta -no_splash -exit scripts/clock_arrival.tcl > $(VIEWS_DIR)/arrival_$*.log 2>&1 $(call STA_CLEAN,$(VIEWS_DIR)/arrival_$*.log)
 	mv $@.new $@
 
-$(VIEWS_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc scripts/chip_sdc.py $(STAMP) $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt)
-	$(PYTHON_EXE) scripts/chip_sdc.py $< $(STAMP) $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt) > $@.new
-	mv $@.new $@
+ARRIVALS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt)
+
+define chip_sdc
+$(VIEWS_DIR)/$(TOP)$(GRADE_SUFFIX_$(1)).%.sdc: constraints/$(TOP).%.sdc scripts/chip_sdc.py $(STAMP) $(ARRIVALS)
+	$(PYTHON_EXE) scripts/chip_sdc.py --period $(GRADE_PERIOD_$(1)) $$< $(STAMP) $(ARRIVALS) > $$@.new
+	mv $$@.new $$@
+endef
+$(foreach grade,$(GRADES),$(eval $(call chip_sdc,$(grade))))
 
 # views against the final layout: pins, supplies, obstructions and pin order, the Liberty models' arcs and
 # limits, and each chip SDC read on the netlist without a warning
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
-SDC_READS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEW_CHECK_DIR)/read.$(mode).$(corner).log))
+SDC_READS := $(foreach grade,$(GRADES),$(foreach mode,$(MODES),\
+  $(foreach corner,$(CORNERS),$(VIEW_CHECK_DIR)/read$(GRADE_SUFFIX_$(grade)).$(mode).$(corner).log)))
 
 .PHONY: check-views test-check-views check-view-timing test-check-view-timing
 
@@ -433,14 +442,17 @@ check-views: $(VIEWS) $(SDC_READS) scripts/check_views.tcl scripts/check_liberty
 	$(PYTHON_EXE) scripts/check_liberty.py $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
 	cat $(SDC_READS)
 
-$(VIEW_CHECK_DIR)/read.%.log: $(VIEWS_DIR)/$(TOP).v $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc) \
-    scripts/read_sdc.tcl scripts/sta_design.tcl
+define sdc_read
+$(VIEW_CHECK_DIR)/read$(GRADE_SUFFIX_$(1)).%.log: $(VIEWS_DIR)/$(TOP).v \
+    $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)$(GRADE_SUFFIX_$(1)).$(mode).sdc) scripts/read_sdc.tcl scripts/sta_design.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)
-	CORNER=$(word 2,$(subst ., ,$*)) NETLIST=$< SDC=$(VIEWS_DIR)/$(TOP).$(word 1,$(subst ., ,$*)).sdc \
-	  sta -no_splash -exit scripts/read_sdc.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
-	! grep -i "warning\|error" $@.new
-	grep -q "^read " $@.new
-	mv $@.new $@
+	CORNER=$$(word 2,$$(subst ., ,$$*)) NETLIST=$$< SDC=$(VIEWS_DIR)/$(TOP)$(GRADE_SUFFIX_$(1)).$$(word 1,$$(subst ., ,$$*)).sdc \
+	  sta -no_splash -exit scripts/read_sdc.tcl > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
+	! grep -i "warning\|error" $$@.new
+	grep -q "^read " $$@.new
+	mv $$@.new $$@
+endef
+$(foreach grade,$(GRADES),$(eval $(call sdc_read,$(grade))))
 
 # the checks must refuse an abstract with one pin moved by a pin pitch, a model without a hold arc and an SDC
 # that names a port the slice does not have
@@ -459,31 +471,37 @@ test-check-views: $(VIEWS) scripts/check_views.tcl scripts/check_liberty.py scri
 	grep -i "warning.*ring_input" $(VIEW_CHECK_DIR)/broken/ring_input.log
 
 # worst port slacks of each group: the Liberty models under a top against the routed netlist with its SPEF,
-# both with the chip SDC, one corner for each session
+# both with the chip SDC of each grade, one corner for each session
 TIMED_MODES := func ring
 VIEW_SLACK_TOLERANCE_PS ?= 10
 PORT_SLACK_CASES := $(foreach mode,$(TIMED_MODES),$(foreach corner,$(CORNERS),$(mode).$(corner)))
+# the 133 MHz grade's slacks in VIEW_CHECK_DIR, each other grade's in a folder of its own below it
+port_slack_dir = $(VIEW_CHECK_DIR)$(if $(GRADE_SUFFIX_$(1)),/$(1))
 
 define port_slack
-$(VIEW_CHECK_DIR)/model.$(1).$(2).slack: $(VIEWS_DIR)/$(TOP)_$(2).lib $(VIEWS_DIR)/$(TOP).$(1).sdc tests/views/slice_top.v \
-    scripts/port_slack.tcl scripts/sta_design.tcl
-	@mkdir -p $(VIEW_CHECK_DIR)
-	CORNER=$(2) MODEL=$$< WRAPPER=tests/views/slice_top.v SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc OUT=$$@.new \
+$(call port_slack_dir,$(3))/model.$(1).$(2).slack: $(VIEWS_DIR)/$(TOP)_$(2).lib $(VIEWS_DIR)/$(TOP)$(GRADE_SUFFIX_$(3)).$(1).sdc \
+    tests/views/slice_top.v scripts/port_slack.tcl scripts/sta_design.tcl
+	@mkdir -p $$(@D)
+	CORNER=$(2) MODEL=$$< WRAPPER=tests/views/slice_top.v SDC=$(VIEWS_DIR)/$(TOP)$(GRADE_SUFFIX_$(3)).$(1).sdc OUT=$$@.new \
 	  sta -no_splash -exit scripts/port_slack.tcl > $$(basename $$@).log 2>&1 $$(call STA_CLEAN,$$(basename $$@).log)
 	mv $$@.new $$@
 
-$(VIEW_CHECK_DIR)/layout.$(1).$(2).slack: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_DIR)/$(TOP).$(1).sdc \
-    scripts/port_slack.tcl scripts/sta_design.tcl
-	@mkdir -p $(VIEW_CHECK_DIR)
-	CORNER=$(2) NETLIST=$$< SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc OUT=$$@.new \
+$(call port_slack_dir,$(3))/layout.$(1).$(2).slack: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef \
+    $(VIEWS_DIR)/$(TOP)$(GRADE_SUFFIX_$(3)).$(1).sdc scripts/port_slack.tcl scripts/sta_design.tcl
+	@mkdir -p $$(@D)
+	CORNER=$(2) NETLIST=$$< SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef SDC=$(VIEWS_DIR)/$(TOP)$(GRADE_SUFFIX_$(3)).$(1).sdc OUT=$$@.new \
 	  sta -no_splash -exit scripts/port_slack.tcl > $$(basename $$@).log 2>&1 $$(call STA_CLEAN,$$(basename $$@).log)
 	mv $$@.new $$@
 endef
-$(foreach mode,$(TIMED_MODES),$(foreach corner,$(CORNERS),$(eval $(call port_slack,$(mode),$(corner)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(TIMED_MODES),$(foreach corner,$(CORNERS),\
+  $(eval $(call port_slack,$(mode),$(corner),$(grade))))))
 
-check-view-timing: $(foreach case,$(PORT_SLACK_CASES),$(VIEW_CHECK_DIR)/model.$(case).slack $(VIEW_CHECK_DIR)/layout.$(case).slack)
-	$(PYTHON_EXE) scripts/compare_port_slack.py $(VIEW_SLACK_TOLERANCE_PS) $(VIEW_CHECK_DIR) $(PORT_SLACK_CASES) \
-	  > $(VIEW_CHECK_DIR)/port_slack.txt; status=$$?; cat $(VIEW_CHECK_DIR)/port_slack.txt; exit $$status
+check-view-timing: $(foreach grade,$(GRADES),$(foreach case,$(PORT_SLACK_CASES),\
+    $(call port_slack_dir,$(grade))/model.$(case).slack $(call port_slack_dir,$(grade))/layout.$(case).slack))
+	$(foreach grade,$(GRADES),echo "$(grade) MHz grade"; \
+	  $(PYTHON_EXE) scripts/compare_port_slack.py $(VIEW_SLACK_TOLERANCE_PS) $(call port_slack_dir,$(grade)) \
+	  $(PORT_SLACK_CASES) > $(call port_slack_dir,$(grade))/port_slack.txt || status=1; \
+	  cat $(call port_slack_dir,$(grade))/port_slack.txt;) exit $${status:-0}
 
 # the comparison must refuse a slow model whose rec_valid is 50 ps late
 test-check-view-timing: $(VIEW_CHECK_DIR)/layout.func.slow.slack $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).func.sdc

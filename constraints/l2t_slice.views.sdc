@@ -1,4 +1,5 @@
 # core clock
+# the models come out the same at either speed grade's period, so one pair serves both
 create_clock -name core_clk -period 7.5 [get_ports core_clk]
 
 # ring clock, asynchronous to the core clock
