@@ -570,6 +570,36 @@ The floorplan check holds a final layout to 48% to 52%. Two points of utilizatio
 
 The north strip holds 2 x 784.48 + 416.64 = 1985.6 um of macros. It also needs a gap at the west end for the ring and scan pins, a gap between the parameter SRAMs for the clock pins and the halos round the macros. With the gaps and halos of the floorplan settings the strip is about 2,136 um long, so the core of 2383.68 um has about 248 um to spare. The south strip holds 4 x 416.64 = 1666.6 um and leaves about 717 um free at its west end.
 
+Transition and fanout
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow and every sign-off mode limit the transition and the fanout of every net, alike at both speed grades. The transition limits are set for the slow corner, where transitions are longest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - limit
+     - value
+     - set by
+   * - transition of data nets
+     - 0.59 ns
+     - the SRAMs' input transition limit of 0.5952 ns at the slow corner
+   * - transition of clock nets
+     - 0.25 ns
+     - the sign-off's 150 ps at the registers' clock pins at the typical corner
+   * - fanout of every net
+     - 8
+     - the standard cells' default fanout limit, which the sign-off applies to clock nets too
+
+The slow-corner Liberty of the standard cells (library sg13g2_stdcell_slow_1p08V_125C) gives delays and output transitions for input transitions from 0.0186 to 2.5074 ns, with points at 0.3294 and 0.6408 ns, and the flip-flops' setup and hold for data transitions of 0.0186, 0.516, 1.263 and 2.5074 ns. The slow-corner Liberty of both SRAMs (libraries RM_IHPSG13_1P_64x64_c2_bm_bist and RM_IHPSG13_1P_256x32_c2_bm_bist) gives every input a maximum transition of 0.5952 ns, which is also the top of its tables, so an SRAM input beyond it would be timed outside its characterization. The data limit is therefore taken just below it, at 0.59 ns. This lies below the cells' point at 0.6408 ns, so no cell delay is extrapolated in input transition, and below 10% of either period (0.667 ns at 6.666 ns and 0.75 ns at 7.5 ns). At the fast corner the SRAMs allow 0.38 ns, and a net at 0.59 ns at the slow corner has about 0.20 ns there.
+
+At 0.59 ns a drive-1 buffer (sg13g2_buf_1) carries at most 92 fF at the slow corner, and a drive-4 buffer 367 fF. Eight inputs of about 3 fF leave a drive-1 buffer about 68 fF of wire, or about 360 um of Metal2 at 0.19 fF/um, the flow's estimate for the slow corner. The limit therefore excludes a buffer like the drive-1 buffer of run routed-paths, which drove 170 fF with a transition of 1.07 ns on the worst path.
+
+The sign-off holds the transition at the registers' clock pins to 150 ps at the typical corner. At equal load, every buffer from sg13g2_buf_1 to sg13g2_buf_16 has an output transition 1.55 times longer at the slow corner than at the typical one, and 1.71 times longer with the 12% of extra wire capacitance that the sign-off extracts at the slow corner. 150 ps at the typical corner thus corresponds to about 0.26 ns at the slow one, and the clock limit is 0.25 ns. A transition that depends mostly on wire resistance grows less from the typical to the slow corner, so this limit does not guarantee the 150 ps, and the sign-off's own check at the typical corner is the one that binds. The tree of run signoff-frozen reached 64 ps at the typical corner. The clock limit lies in the first interval of the flip-flops' constraint tables (0.0186 to 0.516 ns) and far below the 0.5952 ns of the SRAMs' clock pin.
+
+The fanout limit of 8 bounds the input load of a net to about 25 fF, about a quarter of what a drive-1 buffer carries at 0.59 ns, so the wire and not the fanout sets the size of a driver.
+
 Floorplan
 ---------
 
