@@ -9,6 +9,8 @@ steps=(
   "mutant-proof:make -k test-prove-mutant prove-mutant"
   "place:make place"
   "function:signoff run signoff/l2t_slice.toml -D layout=06_detail_place --only lock,design,bench,coverage,mutants,placement,goals --out build/signoff/l2t_slice.function"
+  "design-grade:make -k test-check-design-grade check-design-grade"
+  "function-150:signoff run signoff/l2t_slice_150.toml -D layout=06_detail_place --only lock,design,bench,placement,goals --out build/signoff/l2t_slice_150.function"
   "check-place:make check-place"
   "test-check-place:make test-check-place"
   "check-floorplan:make check-floorplan"
