@@ -15,6 +15,19 @@ PLACED_DEF := $(FLOW_DIR)/06_detail_place.def
 PLACED_NETLIST := $(FLOW_DIR)/06_detail_place.v
 EQUIV_DIR ?= $(BUILD)/equivalence
 
+# speed grades, both judged on one layout: the suffix of each one's configuration and files, and its core_clk period
+GRADES := 133 150
+GRADE_SUFFIX_133 :=
+GRADE_SUFFIX_150 := _150
+GRADE_PERIOD_133 := 7.5
+GRADE_PERIOD_150 := 6.666
+CONFIGS := $(foreach grade,$(GRADES),$(TOP)$(GRADE_SUFFIX_$(grade)))
+# the grade of the checks that take one at a time
+GRADE ?= 133
+ifeq ($(GRADE_PERIOD_$(GRADE)),)
+$(error GRADE $(GRADE) is not one of $(GRADES))
+endif
+
 export PDK_ROOT FLOW_HOME
 
 .PHONY: synth check-reset-paths test-check-reset-paths floorplan place early check-floorplan test-check-floorplan test-check-utilization equivalence test-equivalence check-place test-check-place picture ci clean
@@ -73,9 +86,36 @@ $(PLACED_NETLIST): $(PLACED_DEF)
 	  | $(LAYOUT) /dev/stdin > $(FLOW_DIR)/06_detail_place_netlist.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/06_detail_place_netlist.log; exit 1; }
 
+# design file of the 150 MHz grade, design.json with core_clk at that grade's period
+DESIGN_JSON ?= design.json
+GRADE_DESIGN_DIR ?= $(BUILD)/design_grade
+
+.PHONY: design-grade check-design-grade test-check-design-grade
+
+design-grade:
+	$(PYTHON_EXE) scripts/design_grade.py design.json core_clk $(GRADE_PERIOD_150) > design_150.json.new
+	mv design_150.json.new design_150.json
+
+# the committed file must be the one that the script writes from DESIGN_JSON
+check-design-grade:
+	@mkdir -p $(GRADE_DESIGN_DIR)
+	$(PYTHON_EXE) scripts/design_grade.py $(DESIGN_JSON) core_clk $(GRADE_PERIOD_150) > $(GRADE_DESIGN_DIR)/design_150.json
+	diff design_150.json $(GRADE_DESIGN_DIR)/design_150.json
+
+# the check must refuse a design file that has lost a bench run since design_150.json was written
+test-check-design-grade:
+	@mkdir -p $(GRADE_DESIGN_DIR)
+	sed '/"+test=framing",/d' design.json > $(GRADE_DESIGN_DIR)/fewer_runs.json
+	! cmp -s design.json $(GRADE_DESIGN_DIR)/fewer_runs.json || { echo "no bench run removed"; exit 1; }
+	! $(MAKE) --no-print-directory check-design-grade DESIGN_JSON=$(GRADE_DESIGN_DIR)/fewer_runs.json \
+	  GRADE_DESIGN_DIR=$(GRADE_DESIGN_DIR)/fewer_runs > $(GRADE_DESIGN_DIR)/fewer_runs.log 2>&1
+	grep '^< *"+test=framing",$$' $(GRADE_DESIGN_DIR)/fewer_runs.log
+
 # checks on the placed design
 early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$(TOP).early
+	for config in $(CONFIGS); do \
+	  signoff run signoff/$$config.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$$config.early || status=1; \
+	done; exit $${status:-0}
 
 check-floorplan: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) STAGE=placed openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -250,22 +290,29 @@ $(FINAL_PNG): $(FINAL_DEF) scripts/layout_image.tcl
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
 	  > $(FLOW_DIR)/10_finish.png.log 2>&1 || { tail -20 $(FLOW_DIR)/10_finish.png.log; exit 1; }
 
-# sign-off of the routed layout, every check, and the timing checks alone between layouts
-# the project's own checks run after it, and only SIGNOFF PASS ends the target without an error
+# sign-off of the routed layout at each grade, every check, and the timing checks alone between layouts
+# the configurations run one after the other, because both record their figures in runs/signoff.csv
+# the project's own checks run after them, and only SIGNOFF PASS from both ends the target without an error
 signoff: $(FINAL_GDS) $(FINAL_PNG)
 	@mkdir -p $(BUILD)/signoff
-	-timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log
+	for config in $(CONFIGS); do \
+	  timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$$config.toml --record --out $(BUILD)/signoff/$$config \
+	    | tee $(BUILD)/signoff/$$config.log; \
+	done
 	$(MAKE) --no-print-directory check-final check-power-sources scan-sim scan-sim-final reset-sim prove-mutant paths check-reset-output
-	$(MAKE) --no-print-directory reset-sdf-sim CORNER=slow
-	$(MAKE) --no-print-directory reset-sdf-sim CORNER=fast
-	tail -n 1 $(BUILD)/signoff/$(TOP).log | grep "^SIGNOFF PASS"
+	for grade in $(GRADES); do \
+	  for corner in slow fast; do $(MAKE) --no-print-directory reset-sdf-sim CORNER=$$corner GRADE=$$grade || exit 1; done; \
+	done
+	for config in $(CONFIGS); do tail -n 1 $(BUILD)/signoff/$$config.log | grep "^SIGNOFF PASS" || status=1; done; \
+	  exit $${status:-0}
 
 # the stricter antenna deck on the final GDS
 antenna-strict: $(FINAL_GDS)
 	sh scripts/antenna_strict.sh $(FINAL_GDS) $(BUILD)/antenna
 
 slack: $(FINAL_GDS)
-	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff/slack
+	$(foreach grade,$(GRADES),timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP)$(GRADE_SUFFIX_$(grade)).toml \
+	  --only slack,electrical --out $(BUILD)/signoff/slack$(GRADE_SUFFIX_$(grade)) || status=1;) exit $${status:-0}
 
 # feed points of the drop analysis: the chip's TopMetal2 straps over the TopMetal1 pins
 POWER_SOURCES := signoff/$(TOP).power.toml
@@ -292,17 +339,22 @@ test-check-power-sources: $(FINAL_DEF)
 	  > $(BUILD)/power_sources/missing_point.log 2>&1
 	grep '^> .*"TopMetal1", 247.000, 400.000' $(BUILD)/power_sources/missing_point.log
 
-# worst routed paths by group, setup at the slow corner and hold at the fast one, each mode and corner alone
+# worst routed paths by group, setup at the slow corner and hold at the fast one, each grade, mode and corner alone
 PATHS_DIR ?= $(BUILD)/paths
-PATH_REPORTS := $(foreach mode,func ring shift,$(foreach corner,slow fast,$(PATHS_DIR)/$(mode).$(corner).rpt))
+MODE_SDCS := $(foreach mode,func ring shift,constraints/$(TOP).$(mode).sdc)
+PATH_REPORTS := $(foreach grade,$(GRADES),$(foreach mode,func ring shift,\
+  $(foreach corner,slow fast,$(PATHS_DIR)$(GRADE_SUFFIX_$(grade))/$(mode).$(corner).rpt)))
 
 paths: $(PATH_REPORTS)
 
-$(PATHS_DIR)/%.rpt: $(FINAL_DEF) scripts/routed_paths.tcl
-	@mkdir -p $(PATHS_DIR)
-	NETLIST=$(FLOW_DIR)/10_finish.v SPEF=$(FLOW_DIR)/10_finish.$(word 2,$(subst ., ,$*)).spef \
-	  CORNER=$(word 2,$(subst ., ,$*)) MODE=$(word 1,$(subst ., ,$*)) OUT=$@ \
-	  sta -no_splash -exit scripts/routed_paths.tcl > $(PATHS_DIR)/$*.log 2>&1 || { tail -5 $(PATHS_DIR)/$*.log; exit 1; }
+define routed_paths
+$(PATHS_DIR)$(GRADE_SUFFIX_$(1))/%.rpt: $(FINAL_DEF) scripts/routed_paths.tcl $(MODE_SDCS)
+	@mkdir -p $$(@D)
+	NETLIST=$(FLOW_DIR)/10_finish.v SPEF=$(FLOW_DIR)/10_finish.$$(word 2,$$(subst ., ,$$*)).spef \
+	  CORNER=$$(word 2,$$(subst ., ,$$*)) MODE=$$(word 1,$$(subst ., ,$$*)) PERIOD=$(GRADE_PERIOD_$(1)) OUT=$$@ \
+	  sta -no_splash -exit scripts/routed_paths.tcl > $$(basename $$@).log 2>&1 || { tail -5 $$(basename $$@).log; exit 1; }
+endef
+$(foreach grade,$(GRADES),$(eval $(call routed_paths,$(grade))))
 
 # rec_valid must fall within RESET_OUTPUT_NS of core_rst_n at the slow corner
 RESET_OUTPUT_NS ?= 7.5
@@ -344,8 +396,11 @@ VIEWS_SDC := constraints/$(TOP).views.sdc
 FINAL_DB := $(FLOW_DIR)/10_finish.odb
 MODES := func ring shift
 CORNERS := slow fast
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .pins .v _slow.spef _fast.spef .gds) \
-  $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
+# a chip SDC of each mode for each grade, and the other views for both
+CHIP_SDCS := $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)$(GRADE_SUFFIX_$(grade)).$(mode).sdc))
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .pins .v _slow.spef _fast.spef .gds) $(CHIP_SDCS)
+GRADE_NOTE := chip SDCs by speed grade: $(foreach grade,$(GRADES),$(TOP)$(GRADE_SUFFIX_$(grade)).MODE.sdc at \
+  $(GRADE_PERIOD_$(grade)) ns ($(grade) MHz),) and every other view for both
 STAMP := $(VIEWS_DIR)/stamp
 # an OpenSTA session passes only without a warning, since an unmatched name or an unannotated pin is one
 STA_CLEAN = || { tail -20 $(1); exit 1; }; ! grep -i "warning\|error" $(1)
@@ -366,7 +421,7 @@ define view
 	FLOW_DIR=$(FLOW_DIR) FLOW_FROM=$(FINAL_DB) FLOW_SDC=$(VIEWS_SDC) VIEW_CORNER=$(1) \
 	  VIEW_LIB=$(VIEWS_DIR)/$(TOP)_$(1).lib $(if $(2),VIEW_LEF=$(2)) \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
-	sed -i "1i /* $$(cat $(STAMP)) */" $(VIEWS_DIR)/$(TOP)_$(1).lib
+	sed -i "1i /* $$(cat $(STAMP)) */\n/* $(GRADE_NOTE) */" $(VIEWS_DIR)/$(TOP)_$(1).lib
 endef
 
 $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef &: $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(VIEWS_SDC) $(STAMP)
@@ -395,7 +450,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	cp $< $@
 
 $(VIEWS_DIR)/$(TOP).manifest: $(VIEWS) $(STAMP)
-	{ cat $(STAMP); cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS)); } > $@
+	{ cat $(STAMP); echo "$(GRADE_NOTE)"; cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS)); } > $@
 
 # chip SDC of each mode, from the sign-off SDC, with the budgets moved to the clock pin by the mean
 # register arrival of each corner
@@ -405,14 +460,20 @@ $(VIEWS_DIR)/arrival_%.txt: $(FINAL_DEF) scripts/clock_arrival.tcl scripts/sta_d
 	  sta -no_splash -exit scripts/clock_arrival.tcl > $(VIEWS_DIR)/arrival_$*.log 2>&1 $(call STA_CLEAN,$(VIEWS_DIR)/arrival_$*.log)
 	mv $@.new $@
 
-$(VIEWS_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc scripts/chip_sdc.py $(STAMP) $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt)
-	$(PYTHON_EXE) scripts/chip_sdc.py $< $(STAMP) $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt) > $@.new
-	mv $@.new $@
+ARRIVALS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt)
+
+define chip_sdc
+$(VIEWS_DIR)/$(TOP)$(GRADE_SUFFIX_$(1)).%.sdc: constraints/$(TOP).%.sdc scripts/chip_sdc.py $(STAMP) $(ARRIVALS)
+	$(PYTHON_EXE) scripts/chip_sdc.py --period $(GRADE_PERIOD_$(1)) $$< $(STAMP) $(ARRIVALS) > $$@.new
+	mv $$@.new $$@
+endef
+$(foreach grade,$(GRADES),$(eval $(call chip_sdc,$(grade))))
 
 # views against the final layout: pins, supplies, obstructions and pin order, the Liberty models' arcs and
 # limits, and each chip SDC read on the netlist without a warning
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
-SDC_READS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEW_CHECK_DIR)/read.$(mode).$(corner).log))
+SDC_READS := $(foreach grade,$(GRADES),$(foreach mode,$(MODES),\
+  $(foreach corner,$(CORNERS),$(VIEW_CHECK_DIR)/read$(GRADE_SUFFIX_$(grade)).$(mode).$(corner).log)))
 
 .PHONY: check-views test-check-views check-view-timing test-check-view-timing
 
@@ -425,14 +486,17 @@ check-views: $(VIEWS) $(SDC_READS) scripts/check_views.tcl scripts/check_liberty
 	$(PYTHON_EXE) scripts/check_liberty.py $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
 	cat $(SDC_READS)
 
-$(VIEW_CHECK_DIR)/read.%.log: $(VIEWS_DIR)/$(TOP).v $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc) \
-    scripts/read_sdc.tcl scripts/sta_design.tcl
+define sdc_read
+$(VIEW_CHECK_DIR)/read$(GRADE_SUFFIX_$(1)).%.log: $(VIEWS_DIR)/$(TOP).v \
+    $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)$(GRADE_SUFFIX_$(1)).$(mode).sdc) scripts/read_sdc.tcl scripts/sta_design.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)
-	CORNER=$(word 2,$(subst ., ,$*)) NETLIST=$< SDC=$(VIEWS_DIR)/$(TOP).$(word 1,$(subst ., ,$*)).sdc \
-	  sta -no_splash -exit scripts/read_sdc.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
-	! grep -i "warning\|error" $@.new
-	grep -q "^read " $@.new
-	mv $@.new $@
+	CORNER=$$(word 2,$$(subst ., ,$$*)) NETLIST=$$< SDC=$(VIEWS_DIR)/$(TOP)$(GRADE_SUFFIX_$(1)).$$(word 1,$$(subst ., ,$$*)).sdc \
+	  sta -no_splash -exit scripts/read_sdc.tcl > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
+	! grep -i "warning\|error" $$@.new
+	grep -q "^read " $$@.new
+	mv $$@.new $$@
+endef
+$(foreach grade,$(GRADES),$(eval $(call sdc_read,$(grade))))
 
 # the checks must refuse an abstract with one pin moved by a pin pitch, a model without a hold arc and an SDC
 # that names a port the slice does not have
@@ -451,31 +515,37 @@ test-check-views: $(VIEWS) scripts/check_views.tcl scripts/check_liberty.py scri
 	grep -i "warning.*ring_input" $(VIEW_CHECK_DIR)/broken/ring_input.log
 
 # worst port slacks of each group: the Liberty models under a top against the routed netlist with its SPEF,
-# both with the chip SDC, one corner for each session
+# both with the chip SDC of each grade, one corner for each session
 TIMED_MODES := func ring
 VIEW_SLACK_TOLERANCE_PS ?= 10
 PORT_SLACK_CASES := $(foreach mode,$(TIMED_MODES),$(foreach corner,$(CORNERS),$(mode).$(corner)))
+# the 133 MHz grade's slacks in VIEW_CHECK_DIR, each other grade's in a folder of its own below it
+port_slack_dir = $(VIEW_CHECK_DIR)$(if $(GRADE_SUFFIX_$(1)),/$(1))
 
 define port_slack
-$(VIEW_CHECK_DIR)/model.$(1).$(2).slack: $(VIEWS_DIR)/$(TOP)_$(2).lib $(VIEWS_DIR)/$(TOP).$(1).sdc tests/views/slice_top.v \
-    scripts/port_slack.tcl scripts/sta_design.tcl
-	@mkdir -p $(VIEW_CHECK_DIR)
-	CORNER=$(2) MODEL=$$< WRAPPER=tests/views/slice_top.v SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc OUT=$$@.new \
+$(call port_slack_dir,$(3))/model.$(1).$(2).slack: $(VIEWS_DIR)/$(TOP)_$(2).lib $(VIEWS_DIR)/$(TOP)$(GRADE_SUFFIX_$(3)).$(1).sdc \
+    tests/views/slice_top.v scripts/port_slack.tcl scripts/sta_design.tcl
+	@mkdir -p $$(@D)
+	CORNER=$(2) MODEL=$$< WRAPPER=tests/views/slice_top.v SDC=$(VIEWS_DIR)/$(TOP)$(GRADE_SUFFIX_$(3)).$(1).sdc OUT=$$@.new \
 	  sta -no_splash -exit scripts/port_slack.tcl > $$(basename $$@).log 2>&1 $$(call STA_CLEAN,$$(basename $$@).log)
 	mv $$@.new $$@
 
-$(VIEW_CHECK_DIR)/layout.$(1).$(2).slack: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_DIR)/$(TOP).$(1).sdc \
-    scripts/port_slack.tcl scripts/sta_design.tcl
-	@mkdir -p $(VIEW_CHECK_DIR)
-	CORNER=$(2) NETLIST=$$< SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc OUT=$$@.new \
+$(call port_slack_dir,$(3))/layout.$(1).$(2).slack: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef \
+    $(VIEWS_DIR)/$(TOP)$(GRADE_SUFFIX_$(3)).$(1).sdc scripts/port_slack.tcl scripts/sta_design.tcl
+	@mkdir -p $$(@D)
+	CORNER=$(2) NETLIST=$$< SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef SDC=$(VIEWS_DIR)/$(TOP)$(GRADE_SUFFIX_$(3)).$(1).sdc OUT=$$@.new \
 	  sta -no_splash -exit scripts/port_slack.tcl > $$(basename $$@).log 2>&1 $$(call STA_CLEAN,$$(basename $$@).log)
 	mv $$@.new $$@
 endef
-$(foreach mode,$(TIMED_MODES),$(foreach corner,$(CORNERS),$(eval $(call port_slack,$(mode),$(corner)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(TIMED_MODES),$(foreach corner,$(CORNERS),\
+  $(eval $(call port_slack,$(mode),$(corner),$(grade))))))
 
-check-view-timing: $(foreach case,$(PORT_SLACK_CASES),$(VIEW_CHECK_DIR)/model.$(case).slack $(VIEW_CHECK_DIR)/layout.$(case).slack)
-	$(PYTHON_EXE) scripts/compare_port_slack.py $(VIEW_SLACK_TOLERANCE_PS) $(VIEW_CHECK_DIR) $(PORT_SLACK_CASES) \
-	  > $(VIEW_CHECK_DIR)/port_slack.txt; status=$$?; cat $(VIEW_CHECK_DIR)/port_slack.txt; exit $$status
+check-view-timing: $(foreach grade,$(GRADES),$(foreach case,$(PORT_SLACK_CASES),\
+    $(call port_slack_dir,$(grade))/model.$(case).slack $(call port_slack_dir,$(grade))/layout.$(case).slack))
+	$(foreach grade,$(GRADES),echo "$(grade) MHz grade"; \
+	  $(PYTHON_EXE) scripts/compare_port_slack.py $(VIEW_SLACK_TOLERANCE_PS) $(call port_slack_dir,$(grade)) \
+	  $(PORT_SLACK_CASES) > $(call port_slack_dir,$(grade))/port_slack.txt || status=1; \
+	  cat $(call port_slack_dir,$(grade))/port_slack.txt;) exit $${status:-0}
 
 # the comparison must refuse a slow model whose rec_valid is 50 ps late
 test-check-view-timing: $(VIEW_CHECK_DIR)/layout.func.slow.slack $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).func.sdc
@@ -490,8 +560,8 @@ test-check-view-timing: $(VIEW_CHECK_DIR)/layout.func.slow.slack $(VIEWS_DIR)/$(
 	grep "^FAIL port slacks" $(VIEW_CHECK_DIR)/late_output/compare.log
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(ECO_TEST_DIR) $(BUILD)/views $(BUILD)/signoff/$(TOP).early \
-	  $(SDF_DIR) $(RESET_SDF_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(ECO_TEST_DIR) $(BUILD)/views $(SDF_DIR) \
+	  $(foreach grade,$(GRADES),$(BUILD)/signoff/$(TOP)$(GRADE_SUFFIX_$(grade)).early $(RESET_SDF_DIR)$(GRADE_SUFFIX_$(grade)))
 
 # scan shift simulation of the placed netlist, four-state reset simulation of the RTL
 include tools/simulation.mk
@@ -575,23 +645,29 @@ $(SDF_DIR)/$(TOP)_%.sdf $(SDF_DIR)/$(TOP)_%.port_timing: $(FINAL_DEF) scripts/wr
 	  SDF_PORT_TIMING=$(SDF_DIR)/$(TOP)_$*.port_timing $(LAYOUT) scripts/write_sdf.tcl > $(SDF_DIR)/write_sdf_$*.log 2>&1 \
 	  || { tail -20 $(SDF_DIR)/write_sdf_$*.log; exit 1; }
 
-# the bench's core and ring reset tests on the routed netlist, at CORNER
+# the bench's core and ring reset tests on the routed netlist, at CORNER and the period of GRADE
 CORNER ?= slow
 RESET_SDF_DIR ?= $(BUILD)/reset_sdf
 RESET_SDF_TESTS ?= core_reset ring_reset
 
 define reset_sdf_sim
-	SIMULATE_SDF="$(SIMULATE_SDF)" PYTHON_EXE=$(SIM_PYTHON) sh scripts/reset_sdf_sim.sh $(1) $(2) \
+	SIMULATE_SDF="$(SIMULATE_SDF)" PYTHON_EXE=$(SIM_PYTHON) PERIOD=$(GRADE_PERIOD_$(GRADE)) sh scripts/reset_sdf_sim.sh $(1) $(2) \
 	  $(SDF_DIR)/$(TOP)_$(CORNER).port_timing $(CORNER) $(3) $(4)
 endef
 
 reset-sdf-sim: $(FINAL_NETLIST) $(SDF_DIR)/$(TOP)_$(CORNER).sdf tests/sdf/port_timing.sv
-	$(call reset_sdf_sim,$(FINAL_NETLIST),$(SDF_DIR)/$(TOP)_$(CORNER).sdf,$(RESET_SDF_DIR)/$(CORNER),$(RESET_SDF_TESTS))
+	$(call reset_sdf_sim,$(FINAL_NETLIST),$(SDF_DIR)/$(TOP)_$(CORNER).sdf,$(RESET_SDF_DIR)$(GRADE_SUFFIX_$(GRADE))/$(CORNER),$(RESET_SDF_TESTS))
 
 # the check must fail when the bridge's acknowledge reaches the ring 100 ns late, so that a write done
-# just before a short core reset is reported as failed
+# just before a short core reset is reported as failed, and on a run judged at the other grade's period
+OTHER_PERIOD := $(if $(filter 150,$(GRADE)),$(GRADE_PERIOD_133),$(GRADE_PERIOD_150))
+
 test-reset-sdf-sim: $(FINAL_NETLIST) $(SDF_DIR)/$(TOP)_$(CORNER).sdf tests/sdf/port_timing.sv
 	@mkdir -p $(RESET_SDF_DIR)/late_ack
 	$(SIM_PYTHON) tests/cases/reset_sdf_late_ack.py $(SDF_DIR)/$(TOP)_$(CORNER).sdf $(RESET_SDF_DIR)/late_ack/late_ack.sdf
 	! $(call reset_sdf_sim,$(FINAL_NETLIST),$(RESET_SDF_DIR)/late_ack/late_ack.sdf,$(RESET_SDF_DIR)/late_ack,core_reset)
 	grep "short core reset .*: write of [A-Z]* failed but [A-Z]* reads" $(RESET_SDF_DIR)/late_ack/core_reset/verdict.txt
+	! $(SIM_PYTHON) scripts/reset_sdf_check.py $(RESET_SDF_DIR)/late_ack/core_reset/sim.log \
+	  $(RESET_SDF_DIR)/late_ack/core_reset/checks.tsv $(SDF_DIR)/$(TOP)_$(CORNER).port_timing core_reset $(CORNER) 0 \
+	  $(OTHER_PERIOD) > $(RESET_SDF_DIR)/late_ack/other_period.txt
+	grep "the bench ran core_clk at [0-9.]* ns, not $(OTHER_PERIOD) ns" $(RESET_SDF_DIR)/late_ack/other_period.txt
