@@ -573,7 +573,7 @@ The north strip holds 2 x 784.48 + 416.64 = 1985.6 um of macros. It also needs a
 Transition and fanout
 ~~~~~~~~~~~~~~~~~~~~~
 
-The flow and every sign-off mode limit the transition and the fanout of every net, alike at both speed grades. The transition limits are set for the slow corner, where transitions are longest.
+The flow and every sign-off mode limit the transition and the fanout of every net, alike at both speed grades. The transition limits are set for the slow corner, where transitions are longest. The limit holds on nets that never switch too: the buffer trees from the tie cells to the reset pins of the flip-flops without a reset, and the ``test_mode`` nets. A weak driver on a long net into reset pins lets switching neighbours couple a glitch onto it, so these nets need the same edges as the rest.
 
 .. list-table::
    :header-rows: 1

@@ -121,7 +121,7 @@ report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -format end
 
 # setup and hold at both corners
-repair_design
+repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin
 global_connect

@@ -2,7 +2,7 @@ source [file dirname [info script]]/setup.tcl
 
 # buffer trees for scan_en, the resets and long scan wires, then legal places
 estimate_parasitics -placement
-repair_design
+repair_design_all_nets
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -19,7 +19,7 @@ report_tns -min
 
 # repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin -max_utilization $route_max_utilization
 repair_timing -hold -hold_margin $hold_margin
 global_connect

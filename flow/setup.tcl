@@ -76,6 +76,27 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# the timer propagates the tie cells' constants and test_mode's case analysis, which leaves those nets without a
+# transition, so design repair runs with the tie cells' outputs lifted and test_mode free, and both are put back
+proc repair_design_all_nets {} {
+  set lifted {}
+  foreach inst [$::block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend lifted $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  }
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+  foreach {iterm net} $lifted {
+    $iterm connect $net
+  }
+}
+
 proc save_stage {name} {
   write_db $::flow_dir/$name.odb
 }
