@@ -186,7 +186,7 @@ FINAL_GDS := $(FLOW_DIR)/10_finish.gds
 FINAL_PNG := $(FLOW_DIR)/10_finish.png
 SIGNOFF_TIMEOUT ?= 10800
 
-.PHONY: cts route eco test-eco test-eco-buffer test-eco-hold test-eco-no-change gds signoff slack check-final test-check-final antenna-strict
+.PHONY: cts route eco test-eco test-eco-buffer test-eco-hold test-eco-no-change gds signoff own-checks slack check-final test-check-final antenna-strict
 
 cts: $(CTS_DB)
 
@@ -297,14 +297,21 @@ signoff: $(FINAL_GDS) $(FINAL_PNG)
 	@mkdir -p $(BUILD)/signoff
 	for config in $(CONFIGS); do \
 	  timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$$config.toml --record --out $(BUILD)/signoff/$$config \
-	    | tee $(BUILD)/signoff/$$config.log; \
-	done
+	    > $(BUILD)/signoff/$$config.log 2>&1 & \
+	done; \
+	$(MAKE) --no-print-directory own-checks; status=$$?; wait; \
+	for config in $(CONFIGS); do \
+	  echo "$$config: $$(tail -n 1 $(BUILD)/signoff/$$config.log)"; \
+	  tail -n 1 $(BUILD)/signoff/$$config.log | grep -q "^SIGNOFF PASS" || status=1; \
+	done; \
+	exit $$status
+
+# the project's own checks of the routed layout, which make signoff runs beside the sign-off of both grades
+own-checks: $(FINAL_GDS)
 	$(MAKE) --no-print-directory check-final check-power-sources scan-sim scan-sim-final reset-sim prove-mutant paths check-reset-output
 	for grade in $(GRADES); do \
 	  for corner in slow fast; do $(MAKE) --no-print-directory reset-sdf-sim CORNER=$$corner GRADE=$$grade || exit 1; done; \
 	done
-	for config in $(CONFIGS); do tail -n 1 $(BUILD)/signoff/$$config.log | grep "^SIGNOFF PASS" || status=1; done; \
-	  exit $${status:-0}
 
 # the stricter antenna deck on the final GDS
 antenna-strict: $(FINAL_GDS)
