@@ -293,6 +293,7 @@ $(FINAL_PNG): $(FINAL_DEF) scripts/layout_image.tcl
 # sign-off of the routed layout at each grade, every check, and the timing checks alone between layouts
 # the configurations run one after the other, because both record their figures in runs/signoff.csv
 # the project's own checks run after them, and only SIGNOFF PASS from both ends the target without an error
+# both grades side by side: each run rewrites only its own rows of runs/signoff.csv, when it ends
 signoff: $(FINAL_GDS) $(FINAL_PNG)
 	@mkdir -p $(BUILD)/signoff
 	for config in $(CONFIGS); do \
@@ -306,12 +307,22 @@ signoff: $(FINAL_GDS) $(FINAL_PNG)
 	done; \
 	exit $$status
 
-# the project's own checks of the routed layout, which make signoff runs beside the sign-off of both grades
+# the project's own checks of the routed layout, which make signoff runs beside the sign-off of both grades;
+# every check runs, and the target fails if any failed
+OWN_CHECKS := check-final check-power-sources scan-sim scan-sim-final reset-sim prove-mutant paths check-reset-output
+
 own-checks: $(FINAL_GDS)
-	$(MAKE) --no-print-directory check-final check-power-sources scan-sim scan-sim-final reset-sim prove-mutant paths check-reset-output
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
 	for grade in $(GRADES); do \
-	  for corner in slow fast; do $(MAKE) --no-print-directory reset-sdf-sim CORNER=$$corner GRADE=$$grade || exit 1; done; \
-	done
+	  for corner in slow fast; do \
+	    $(MAKE) --no-print-directory reset-sdf-sim CORNER=$$corner GRADE=$$grade \
+	      || { echo "own check failed: reset-sdf-sim GRADE=$$grade CORNER=$$corner"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
 
 # the stricter antenna deck on the final GDS
 antenna-strict: $(FINAL_GDS)

@@ -1,0 +1,195 @@
+Closure at 6.666 ns
+===================
+
+The flow's SDC moved from 7.5 ns to 6.666 ns (commit 7500178) with a maximum transition of 0.59 ns on data and 0.25 ns on clocks and a fanout of 8 (specification, section Transition and fanout limits), so that synthesis, every repair step and the ECO stage close the layout at the 150 MHz grade. Synthesis estimates 54,512 cells with 0.08 ns to spare, against 53,899 cells for release 1.0. Eleven trials then ran to global route at four threads, each from synthesis with the same netlist, before any detailed routing. A trial takes about three minutes.
+
+Trials to global route
+----------------------
+
+Utilization is the standard cells and SRAMs over the core (2,838,248 um2) after global-route repair. Overflow is what global routing leaves after its repair, in tracks over gcell edges. Skew is the tree builder's own figure for ``core_clk`` at the slow corner. Slacks are the worst setup slack at the slow corner of each group in the flow's timing on the global routes (capacitance 12% over the rules), after repair, read by a timing session of its own on the saved database. Repair works every group up to its margin (0.05 ns), so a slack near zero shows where repair had to spend cells and a larger one where it did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 7 6 7 7 7 7 7 8
+
+   * - trial
+     - change against release 1.0's floorplan
+     - utilization
+     - overflow
+     - skew (ps)
+     - weight SRAM read
+     - parameter SRAM read
+     - register file to match unit
+     - calorimeter pipe
+     - network
+     - worst
+   * - 1
+     - none
+     - 51.90%
+     - 1 / 1
+     - 534
+     - +0.793
+     - +0.613
+     - +0.386
+     - +0.389
+     - +0.434
+     - +0.386
+   * - 2
+     - output registers at the SRAM pins, match unit fenced east of the register file at 55% density, lanes fenced over the middle of the weight SRAMs
+     - 52.74%
+     - 15 / 14
+     - 902
+     - +1.061
+     - +1.157
+     - +0.025
+     - +0.130
+     - +0.056
+     - +0.025
+   * - 3
+     - as 2, match unit at 35% density
+     - 53.78%
+     - 13 / 13
+     - 630
+     - +0.877
+     - +1.170
+     - +0.179
+     - +0.185
+     - +0.111
+     - +0.111
+   * - 4
+     - output registers at the pins, one region for register file and match unit, lanes fenced over the east weight SRAMs
+     - 52.99%
+     - 4 / 4
+     - 619
+     - +1.087
+     - +1.136
+     - +0.167
+     - +0.166
+     - +0.076
+     - +0.076
+   * - 5
+     - as 4 without the lane region
+     - 52.67%
+     - 3 / 3
+     - 1215
+     - +1.080
+     - +1.137
+     - +0.082
+     - +0.076
+     - +0.106
+     - +0.076
+   * - 6
+     - output registers at the pins alone
+     - 51.88%
+     - 2 / 2
+     - 647
+     - +0.964
+     - +1.135
+     - +0.096
+     - +0.159
+     - +0.156
+     - +0.096
+   * - 7
+     - regions of 4 without the output registers at the pins
+     - 52.08%
+     - 2 / 2
+     - 527
+     - +0.777
+     - +0.619
+     - +0.139
+     - +0.162
+     - +0.084
+     - +0.084
+   * - 8
+     - output registers at the pins, whole network fenced over the east weight SRAMs
+     - 52.03%
+     - 4 / 4
+     - 369
+     - +1.028
+     - +1.162
+     - +0.067
+     - +0.134
+     - +0.145
+     - +0.067
+   * - 9
+     - output registers at the pins, lanes alone fenced over the east weight SRAMs
+     - 52.12%
+     - 1 / 1
+     - 755
+     - +1.062
+     - +0.925
+     - +0.116
+     - +0.182
+     - +0.135
+     - +0.116
+   * - 10
+     - as 8, with a cell-area budget on setup repair (51.0% to the tree, 51.9% at global route)
+     - 51.79%
+     - 5 / 5
+     - 369
+     - +1.068
+     - +1.165
+     - +0.205
+     - +0.242
+     - +0.239
+     - +0.205
+   * - 11
+     - as 10, with the clock gates of the output registers beside them, four free rows between them and the network, a buffer beside each clock gate whose branch starts over 60 um away, budget 51.3% to the tree
+     - 51.89%
+     - 2 / 2
+     - 573
+     - +1.095
+     - +1.310
+     - +0.303
+     - +0.269
+     - +0.226
+     - +0.226
+
+Trial 1 closes with the floorplan of release 1.0, and the transition limit alone removes the weak edge of release 1.0's worst path: the drive-1 repair buffer on the weight SRAM read is gone, and the read rises from -0.02 ns (the plan's estimate for release 1.0 at 6.666 ns) to +0.793 ns. It leaves the SRAM output registers where the placer puts them, up to 600 um from the parameter SRAMs' pins, against the plan's rule.
+
+The output registers at their pins (trial 6) give every SRAM read about 1 ns or more. Each register is found by query as the flip-flop whose D pin is on an ``A_DOUT`` net, and placed fixed in one of two rows outside the halo on the pin edge, as near its pin as the rows allow. This adds no cells.
+
+Fencing the match unit beside the register file (trials 2 to 5) did not shorten the match loop and cost up to 1.9 points of utilization. The loop's worst paths start at register-file flip-flops whose clock comes through the entry's clock gate and a branch of its own, about 0.7 ns after the match unit's flip-flops (trial 1: launch 2.08 ns, capture 1.40 ns after the clock pin), and 25 to 30 levels of logic follow. A fence that spreads the register file over a larger box lengthens those branches: in trial 5 the register file's latest flip-flop is clocked at 3.20 ns against 2.25 ns in trial 1. The register file keeps release 1.0's region, whose east edge the match unit abuts (trial 11: register file to x = 1504 um, match unit from x = 1506 um).
+
+A fence on the lanes alone (trials 2 to 5, 9) pulls them away from the network's control registers, whose ``first`` and ``last`` lines then limit the lanes. Fencing the whole network over the east weight SRAMs (trial 8) keeps the two together, puts the lanes at x = 1569 to 2076 um just above ``u_weight_sram2`` and ``u_weight_sram3``, and gave the smallest skew of all trials.
+
+Repair without a budget sized up cells on paths that met (RSZ-9969 names them) and took every trial but 1 and 6 over the window's ceiling of 52%. ``repair_timing -max_utilization`` on setup repair keeps placement and the tree at 51.3% and global routing at 51.9%. Hold repair runs without the limit, since it stops with an error (RSZ-0050) when the limit is reached: trial 10 with 51.0% on hold repair did so at the tree.
+
+Trial 10's routed layout had two clock edges of 0.42 ns, each from an SRAM output registers' clock gate (``sg13g2_slgcp_1``, drive 1 only) to the first buffer of its branch, which the tree builder had put 200 um away because the rows next to the gate were full. Trial 11 places each such gate in the row beyond its registers at the middle of their span, keeps four rows free between them and the network, and adds a ``sg13g2_buf_8`` beside any clock gate whose branch starts more than 60 um away (18 gates).
+
+Congestion
+----------
+
+Trial 11 leaves 2 tracks over on 2 gcell edges after global routing, and the congestion report marks three gcells, each one track over capacity, at (835.2, 1108.8) to (849.6, 1130.4) um. That is the east end of ``u_param_sram0``'s pin edge, where its output register rows end beside the clock gap that brings ``core_clk`` in from the north edge. Release 1.0's spot under ``u_param_sram1`` at (1036.8, 1080.0) um is clear. Detailed routing ends with 0 violations.
+
+Layout
+------
+
+Trial 11 is the committed flow (commit 9f8bc97). ``make gds`` from synthesis takes 3 min 11 s at four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure, flow's timing
+     - global route
+     - routed
+     - release 1.0 (7.5 ns)
+   * - setup WNS, slow corner
+     - +0.23
+     - +0.346
+     - +0.643
+   * - hold WNS, fast corner
+     - +0.10
+     - +0.053
+     - +0.058
+   * - utilization
+     - 51.89%
+     - 51.89%
+     - 50.15%
+   * - router violations
+     -
+     - 0
+     - 0
+
+The ECO stage found three clock nets at 0.25 ns against the 0.25 ns limit, which it cannot mend (limit repair leaves clock nets to the tree), resized one cell and rerouted two nets.
