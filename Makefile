@@ -291,9 +291,8 @@ $(FINAL_PNG): $(FINAL_DEF) scripts/layout_image.tcl
 	  > $(FLOW_DIR)/10_finish.png.log 2>&1 || { tail -20 $(FLOW_DIR)/10_finish.png.log; exit 1; }
 
 # sign-off of the routed layout at each grade, every check, and the timing checks alone between layouts
-# the configurations run one after the other, because both record their figures in runs/signoff.csv
-# the project's own checks run after them, and only SIGNOFF PASS from both ends the target without an error
-# both grades side by side: each run rewrites only its own rows of runs/signoff.csv, when it ends
+# both grades run side by side, with the project's own checks beside them; each run rewrites only its own rows
+# of runs/signoff.csv, when it ends, and only SIGNOFF PASS from both ends the target without an error
 signoff: $(FINAL_GDS) $(FINAL_PNG)
 	@mkdir -p $(BUILD)/signoff
 	for config in $(CONFIGS); do \
