@@ -144,6 +144,17 @@ Utilization is the standard cells and SRAMs over the core (2,838,248 um2) after 
      - +0.269
      - +0.226
      - +0.226
+   * - 12
+     - as 11, with design repair run on the nets that never switch as well (see below)
+     - 51.91%
+     - 2 / 2
+     - 392
+     - +1.122
+     - +1.260
+     - +0.110
+     - +0.194
+     - +0.193
+     - +0.110
 
 Trial 1 closes with the floorplan of release 1.0, and the transition limit alone removes the weak edge of release 1.0's worst path: the drive-1 repair buffer on the weight SRAM read is gone, and the read rises from -0.02 ns (the plan's estimate for release 1.0 at 6.666 ns) to +0.793 ns. It leaves the SRAM output registers where the placer puts them, up to 600 um from the parameter SRAMs' pins, against the plan's rule.
 
@@ -162,34 +173,58 @@ Congestion
 
 Trial 11 leaves 2 tracks over on 2 gcell edges after global routing, and the congestion report marks three gcells, each one track over capacity, at (835.2, 1108.8) to (849.6, 1130.4) um. That is the east end of ``u_param_sram0``'s pin edge, where its output register rows end beside the clock gap that brings ``core_clk`` in from the north edge. Release 1.0's spot under ``u_param_sram1`` at (1036.8, 1080.0) um is clear. Detailed routing ends with 0 violations.
 
+Nets that never switch
+----------------------
+
+The sign-off's timing of trial 11 failed its electrical check on 357 pins at the slow corner, up to 1.79 ns against 0.59 ns, on two kinds of net that the flow's timer gives no transition at all. The tie cell that synthesis gives the reset pins of the flip-flops without a reset drives 8,390 pins through a tree of buffers that global placement builds for fanout, some of drive 1 on 500 um of wire (``rebuffer1298``, 1.34 ns at ``u_cluster_regfile.g_entry[9].data[0]``). The ``test_mode`` port, under case analysis in the flow, drives a drive-1 inverter with 1.3 mm of wire (``_3999_``, 1.79 ns). The flow's timer propagates the tie cells' constants and the case analysis, so repair never saw these nets, while the sign-off reads every net. A weak driver on a long net into reset pins also lets switching neighbours couple a glitch onto it (the repair's own warning RSZ-9971 named one such net, at 0.63 of the supply), so the nets are repaired rather than left out of the limit.
+
+Design repair now runs with the tie cells' outputs lifted and ``test_mode`` free, and puts both back afterwards (``repair_design_all_nets`` in ``flow/setup.tcl``). At placement this inserted 760 buffers in 567 nets and resized 267 cells, about 0.3 points of utilization, which the cell-area budget absorbs.
+
 Layout
 ------
 
-Trial 11 is the committed flow (commit 9f8bc97). ``make gds`` from synthesis takes 3 min 11 s at four threads.
+Trial 12 is the committed flow (commit 5046af3), and the release's layout. ``make gds`` from synthesis takes 3 min 2 s at four threads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
-   * - figure, flow's timing
+   * - figure
      - global route
-     - routed
-     - release 1.0 (7.5 ns)
-   * - setup WNS, slow corner
-     - +0.23
-     - +0.346
-     - +0.643
+     - routed, flow's timing
+     - sign-off
+     - release 1.0 (7.5 ns), sign-off
+   * - setup WNS at 6.666 ns, slow corner
+     - +0.11
+     - +0.120
+     - +0.351
+     - 
+   * - setup WNS at 7.5 ns, slow corner
+     - 
+     - 
+     - +1.186
+     - +0.809
    * - hold WNS, fast corner
      - +0.10
-     - +0.053
-     - +0.058
+     - +0.061
+     - +0.086
+     - +0.087
    * - utilization
-     - 51.89%
-     - 51.89%
+     - 51.91%
+     - 51.91%
+     - 
      - 50.15%
    * - router violations
      -
      - 0
+     -
      - 0
 
-The ECO stage found three clock nets at 0.25 ns against the 0.25 ns limit, which it cannot mend (limit repair leaves clock nets to the tree), resized one cell and rerouted two nets.
+The sign-off figures come from ``signoff run --only timing`` of both configurations on this layout (all eight timing checks passed for each). The worst setup path of both grades is now the match loop's read of the register file, ``u_cluster_regfile.g_entry[9].data[12]`` to ``u_match_unit.seed_half_key[5]`` (+0.351 ns at 6.666 ns). The worst hold path is the ring bridge's command data into ``u_weight_sram2`` (+0.086 ns). The ECO stage found nothing to repair on this layout.
+
+Not done
+--------
+
+- The register file's region was not moved next to the match unit beyond release 1.0's region, whose east edge the match unit already abuts. Trials 2 to 5 show that fencing the two together costs utilization and slack on this tree, and no fix for the register file's late gated clock branches was tried.
+- No new useful skew was applied. The tree keeps release 1.0's lead of 0.4 ns on each SRAM clock, and trial 12 shows slack on both sides of the SRAMs at that lead on the global routes: reads +1.071 to +1.260 ns (bias, weight and parameter SRAMs) and inputs +1.024 ns (the ring bridge's read enable into ``u_param_sram1``). No other clock was skewed on purpose.
+- No RTL changed: no path in these runs called for it, and the match loop, which limits both grades, keeps +0.351 ns at 6.666 ns in the sign-off's timing.
