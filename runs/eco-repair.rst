@@ -228,3 +228,70 @@ Not exercised
   was written for ends that it leaves (RSZ-0064).
 * Limit repair ran only in the negative run at 6.666 ns, whose limits were not judged.
 * No repaired copy went through sign-off, and the equivalence of the repaired netlists was not checked.
+
+On the layout closed at 6.666 ns
+--------------------------------
+
+The same four targets ran again on the routed layout of run closure-150 (trial 12, commit 5046af3), timed with the flow SDC at 6.666 ns, at four threads. Each passed. The far load moved ``u_match_unit._16709_`` from (1840.3, 873.2) to (1035.8, 1077.3) um, and the late clock put a delay cell ahead of ``u_cluster_regfile.g_entry[17].data[1]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * -
+     - far load (``make test-eco-buffer``)
+     - late clock (``make test-eco-hold``)
+     - weak drivers (``make test-eco``)
+     - undamaged (``make test-eco-no-change``)
+   * - setup before, worst / total
+     - -2.389 / -41.045
+     - +0.120 / 0
+     - -0.415 / -3.541
+     - +0.120 / 0
+   * - hold before, worst / total
+     - +0.061 / 0
+     - -0.272 / -0.387
+     - +0.061 / 0
+     - +0.061 / 0
+   * - cells resized
+     - 14
+     - 0
+     - 6
+     - 0
+   * - buffers inserted
+     - 9
+     - 0
+     - 0
+     - 0
+   * - hold cells added
+     - 0
+     - 15
+     - 0
+     - 0
+   * - nets rerouted
+     - 47
+     - 25
+     - 17
+     - 0
+   * - setup after, worst / total
+     - +0.046 / 0
+     - +0.120 / 0
+     - +0.079 / 0
+     - +0.120 / 0
+   * - hold after, worst / total
+     - +0.061 / 0
+     - +0.064 / 0
+     - +0.061 / 0
+     - +0.061 / 0
+   * - router and antenna violations
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+     - not routed, database identical (``cmp``)
+   * - stage
+     - 42 s
+     - 46 s
+     - 22 s
+     - 
+
+The release layout itself needed no ECO: the stage found setup +0.120 ns and hold +0.061 ns in its own extraction and no limit violation, and passed the database through unchanged. The negative tests above were not repeated on this layout.
