@@ -7,6 +7,8 @@ Findings R13 to R17 come from a second review of the plan, made by reading the p
 
 Findings R18 to R24 come from a third review, of the plan as changed for the fixed outline, the power grid and the reset rules, made by reading only the requirements and the three documents. R18 was fixed in the RTL. The others were fixed in the documents, and R20 also by a goal of the sign-off configuration.
 
+Findings S1 to S3 come from a reading of the plan's section on the faster speed grade, which looked for what breaks when the clock is raised while everything else stays. The ports, the crossings, the fall of ``rec_valid``, hold, the drop and the latency in cycles were found to hold at 6.666 ns. All three were fixed in the flow and the sign-off configurations.
+
 Most covering tests are runs of the top-level testbench, named by their plusargs in ``design.json``. A test that does not exist yet is marked planned and counts as failing until it has run. "Passes" means that the test passed in the sign-off bench check of the commit that added the testbench.
 
 .. list-table::
@@ -163,3 +165,21 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
      - One pair, which runs down to the first full-width rows below the SRAMs' halos and is fed through their via stacks; the chip need not connect it (specification, section Power; integration notes, section Power).
      - sign-off grid check (every supply net in one piece) and the drop analysis, which feeds the pair only through the rows
      - passes
+   * - S1
+     - The plan put the new period and the transition and fanout limits into the mode SDCs, but synthesis, every repair step and the ECO stage read only the flow's SDC, at 7.5 ns and without those limits. Repair would close to the old period and to the Liberty's slew limit, which is how a drive-1 buffer was left at a 1.07 ns slew on release 1.0's worst path, and the sign-off would then fail on nets between the two limits.
+     - serious
+     - The flow's SDC carries 6.666 ns and the same transition (0.59 ns, 0.25 ns on clocks) and fanout (8) limits as every mode's SDC of both grades (specification, section Transition and fanout). Design repair also sees the nets that never switch.
+     - the flow's repair at 6.666 ns and the sign-off's electrical check of both grades (run closure-150)
+     - passes: 28 of 28 items at each grade
+   * - S2
+     - The plan kept the 133 MHz configuration unchanged on the new layout, but its record check holds every figure within 2% of release 1.0's, and a layout closed at 6.666 ns moves slack, cells and area by more.
+     - serious
+     - Both configurations are signed off and recorded with ``--record`` on the new layout by ``make signoff``, each with its own rows in ``runs/signoff.csv``. Release 1.0 stays buildable from commit 8f3eaaf (README, section Release 1.0 and the speed grades).
+     - ``make signoff`` from a clean checkout of the release commit (run record release-1.1)
+     - see run record release-1.1
+   * - S3
+     - The fixed outline leaves about 52,000 um2 of cells below the utilization window's 52%, and global routing already ended 2 tracks over under the parameter SRAMs, where the plan moves registers and the match unit.
+     - serious
+     - Trials to global route came first, with a cell-area budget on setup repair (51.3% to the tree, 51.9% at global route). The output registers that the plan moves stay in two rows at their SRAMs' pins, and the match unit was not fenced.
+     - twelve trials to global route (run closure-150)
+     - passes: 51.91%, 2 tracks over on 2 gcell edges
