@@ -1,7 +1,7 @@
 l2t_slice specification
 =======================
 
-The slice receives every level-1 accepted event on a 64-bit stream from the west, finds clusters in the EM and hadronic calorimeter layers and in the chamber layer, matches them into objects, keeps the eight leading objects in a configured order, runs a 64-64-1 perceptron on them and sends a 9-beat trigger record to the east. It is one flat IHP SG13G2 macro clocked at 133 MHz, with seven SRAMs. Four slices are stacked north to south on the chip, each trained for one physics channel and fed the same stream. Ports, layouts, registers and the ring are in the interface document. Clustering, matching and ordering follow the level-2 preprocessing of the paper "H1 Level 2 DDB2 intelligent preprocessing" (section III, Preprocessing algorithms for DDB2, parts A to C), and the network follows the H1 neural network trigger.
+The slice receives every level-1 accepted event on a 64-bit stream from the west, finds clusters in the EM and hadronic calorimeter layers and in the chamber layer, matches them into objects, keeps the eight leading objects in a configured order, runs a 64-64-1 perceptron on them and sends a 9-beat trigger record to the east. It is one flat IHP SG13G2 macro clocked at 133 MHz or, in the faster grade, 150 MHz, with seven SRAMs. Four slices are stacked north to south on the chip, each trained for one physics channel and fed the same stream. Ports, layouts, registers and the ring are in the interface document. Clustering, matching and ordering follow the level-2 preprocessing of the paper "H1 Level 2 DDB2 intelligent preprocessing" (section III, Preprocessing algorithms for DDB2, parts A to C), and the network follows the H1 neural network trigger.
 
 N is the number of MAC lanes, fixed at 4 by the first synthesis (parameter ``MAC_LANES``; 4, 8 and 16 are supported).
 
@@ -255,13 +255,15 @@ The slice has two clock domains. ``core_clk`` clocks the event path, the SRAMs, 
      - frequency
      - domain
    * - ``core_clk``
-     - 7.5 ns
-     - 133 MHz
+     - 7.5 ns, or 6.666 ns
+     - 133 MHz, or 150 MHz
      - receiver, search pipes, register file, matching, sorting, network, record, SRAMs, configuration and status registers, core side of the bridge
    * - ``ring_clk``
      - 50 ns
      - 20 MHz
      - frame window, hop count, command and read-back registers, ring side of the bridge
+
+The slice comes in two speed grades, 133 MHz and 150 MHz, which are one layout. The layout is closed at 6.666 ns, and a sign-off configuration of each grade judges it at its own period (``signoff/l2t_slice.toml`` and ``signoff/l2t_slice_150.toml``). Everything but the period of ``core_clk`` is the same in both grades: the latency and the event interval in cycles, the port budgets in ns, the ring at 50 ns and scan shift at 40 ns.
 
 Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and the fast corner (1.32 V, -40 C), with 5% on-chip variation and extracted parasitics. Every clock has a setup uncertainty of 225 ps and a hold uncertainty of 50 ps in every mode. The budgets at the ports are given in the integration document (section Timing at the ports).
 
@@ -274,7 +276,7 @@ The command and reply registers are data qualified by the handshake. They are lo
 
 The core's reset state is the third crossing. The output of the core reset synchronizer passes a ``sync_2ff`` on ``ring_clk``, and while it is asserted the ring refuses commands for the core, ends a pending command as failed and lowers its request.
 
-In ring mode every path between the two domains is bounded with ``set_max_delay -ignore_clock_latency`` to one ``core_clk`` period (7.5 ns), and its hold check is removed with ``set_false_path -hold``. The bound is safe because qualified data is stable at least one ``ring_clk`` period before the request rises and at least one ``core_clk`` period before the acknowledge rises, and each handshake line takes two edges of the receiving clock to cross. It also keeps the crossing wires short, so that the register placement cannot spread them over the core.
+In ring mode every path between the two domains is bounded with ``set_max_delay -ignore_clock_latency`` to one ``core_clk`` period (7.5 or 6.666 ns), and its hold check is removed with ``set_false_path -hold``. The bound is safe because qualified data is stable at least one ``ring_clk`` period before the request rises and at least one ``core_clk`` period before the acknowledge rises, and each handshake line takes two edges of the receiving clock to cross. It also keeps the crossing wires short, so that the register placement cannot spread them over the core.
 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
@@ -333,11 +335,11 @@ Every flip-flop is a scan flip-flop. The flow stitches nine chains, chains 0 to 
      - held constant
      - checked
    * - ``func``
-     - ``core_clk`` at 7.5 ns, ``ring_clk`` stopped and not defined
+     - ``core_clk`` at the grade's period, ``ring_clk`` stopped and not defined
      - ``test_mode``, ``scan_en``, ``scan_in`` and ``ring_clk`` at 0
      - core paths and the event and record ports
    * - ``ring``
-     - ``core_clk`` at 7.5 ns, ``ring_clk`` at 50 ns, asynchronous
+     - ``core_clk`` at the grade's period, ``ring_clk`` at 50 ns, asynchronous
      - ``test_mode``, ``scan_en`` and ``scan_in`` at 0
      - as ``func``, plus the ring domain, the ring ports and the bounded crossings
    * - ``shift``
