@@ -8,6 +8,11 @@ Outline
 
 The slice is a rectangle of 2393.28 x 1198.26 um (2,867,772 um2), its long side west to east, with the origin at its south-west corner. The core is 2383.68 x 1190.70 um, 4.80 um inside the west and east edges and 3.78 um inside the north and south edges. The signal pins are on Metal3 (west and east edges) and Metal2 (north and south edges), and the supply pins are the TopMetal1 straps. The slice routes signals on Metal1 to Metal5 and uses nothing above TopMetal1. These figures are fixed for this RTL and the same in every layout of it.
 
+Speed grades
+------------
+
+The slice comes in two speed grades, 133 MHz (``core_clk`` at 7.5 ns) and 150 MHz (6.666 ns), which are the same layout and the same views. The chip picks a grade by the period at which it clocks ``core_clk`` and by the chip SDC files that it reads. Everything else is the same in both grades: the port budgets in ns, the ring at 50 ns, scan shift at 40 ns, the reset rules, and the latency and event spacing in cycles (section Latency and event spacing), which are shorter in time at 150 MHz.
+
 Views
 -----
 
@@ -28,7 +33,7 @@ Views
    * - SPEF
      - parasitics of the routed slice
    * - SDC
-     - one constraint file for each mode (``func``, ``ring`` and ``shift``), for timing the slice at the chip's level
+     - one constraint file for each mode (``func``, ``ring`` and ``shift``) and speed grade, for timing the slice at the chip's level
    * - pin order file
      - every pin with its edge and its order along the edge
 
@@ -60,11 +65,13 @@ Building the views
    * - ``l2t_slice.pins``
      - pin order file
    * - ``l2t_slice.func.sdc``, ``l2t_slice.ring.sdc``, ``l2t_slice.shift.sdc``
-     - the slice's constraints of each mode, for the chip
+     - the slice's constraints of each mode at 133 MHz, for the chip
+   * - ``l2t_slice_150.func.sdc``, ``l2t_slice_150.ring.sdc``, ``l2t_slice_150.shift.sdc``
+     - the same at 150 MHz, where only the period of ``core_clk`` and the bounds that follow it differ
    * - ``l2t_slice.manifest``
      - SHA-256 of every view
 
-Each Liberty model is written in a session that loads only its own corner's cell and SRAM libraries and SPEF, because with both corners loaded the fast model would take the slow clock-to-output. The models are built from a constraint file of their own (``l2t_slice.views.sdc``), which puts both clocks on their routed trees, holds ``test_mode`` low and leaves ``scan_en`` free. It sets no driving cell, load, uncertainty or derate, so that the chip applies its own once. Setup, hold and clock-to-output are given against the clock at the slice's clock pin and so include the latency of the tree, which the models also give as insertion delay.
+The Liberty models, the abstract, the netlist, the SPEF and the GDS serve both speed grades, because a model's arcs do not depend on the period (a model built at 6.666 ns came out the same as the one at 7.5 ns). Each Liberty model is written in a session that loads only its own corner's cell and SRAM libraries and SPEF, because with both corners loaded the fast model would take the slow clock-to-output. The models are built from a constraint file of their own (``l2t_slice.views.sdc``), which puts both clocks on their routed trees, holds ``test_mode`` low and leaves ``scan_en`` free. It sets no driving cell, load, uncertainty or derate, so that the chip applies its own once. Setup, hold and clock-to-output are given against the clock at the slice's clock pin and so include the latency of the tree, which the models also give as insertion delay.
 
 The chip's SDC files keep the slice's clocks, uncertainty, case analysis and exceptions with their reasons, and leave out drivers, loads and on-chip variation, which the chip applies itself. The budgets of the specification count from the mean arrival of each clock at the slice's registers. The chip's files count them from the clock pin, as the Liberty models do, and add that corner's arrival from the routed trees, so the chip sets ``l2t_slice_corner`` to ``slow`` or ``fast`` before it reads a file. A file read without it stops with an error.
 
@@ -149,7 +156,7 @@ The minimum external delay is 0 on every port. ``scan_en`` is timed only in shif
 Clocks and resets
 -----------------
 
-``core_clk`` (133 MHz) and ``ring_clk`` (20 MHz) are asynchronous, and ``ring_clk`` may be stopped in functional use. Both come from the chip's clock network as free-running clocks with a duty cycle near 50%. The slice builds its own trees behind each clock pin, and ``core_clk`` enters the four slices with the skew that the chip's tree gives, which the port budgets above leave to the chip. A core reset alone clears the event path, the record port and the status counters, and keeps the configuration and the SRAM contents, so processing resumes with the same setup. A record in progress is cut off without ``rec_end``, and events in flight send no record. A ring reset alone clears the ring window and its request and leaves the core running. Both together, as at power-on, also clear the configuration and set ``stop`` (interface document, section Resets). Both reset inputs assert asynchronously and are released through synchronizers inside the slice, so the chip needs no reset timing of its own beyond these rules:
+``core_clk`` (133 MHz, or 150 MHz in the faster grade) and ``ring_clk`` (20 MHz) are asynchronous, and ``ring_clk`` may be stopped in functional use. Both come from the chip's clock network as free-running clocks with a duty cycle near 50%. The slice builds its own trees behind each clock pin, and ``core_clk`` enters the four slices with the skew that the chip's tree gives, which the port budgets above leave to the chip. A core reset alone clears the event path, the record port and the status counters, and keeps the configuration and the SRAM contents, so processing resumes with the same setup. A record in progress is cut off without ``rec_end``, and events in flight send no record. A ring reset alone clears the ring window and its request and leaves the core running. Both together, as at power-on, also clear the configuration and set ``stop`` (interface document, section Resets). Both reset inputs assert asynchronously and are released through synchronizers inside the slice, so the chip needs no reset timing of its own beyond these rules:
 
 - A reset release counts for a clock edge only if it reaches the pin at least 2.0 ns before that edge (interface document, section Resets). The first transfer after a reset is accepted at the second edge after the one that counts.
 - A core reset clears ``rec_valid`` asynchronously within 7.5 ns of ``core_rst_n`` falling (4.7 ns at the slow corner and 1.9 ns at the fast corner in the layout of run fixed-outline). The other record lines change only at ``core_clk`` edges, so a beat that the merger takes with ``rec_valid`` high is always whole. Where the fall of ``rec_valid`` meets the merger's capture edge, the merger's flip-flop may go metastable, as for any reset asserted asynchronously into a domain that stays running.
