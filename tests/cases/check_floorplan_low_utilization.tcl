@@ -1,4 +1,5 @@
-# the placed layout with standard cells of 3% of the core area removed, which the utilization window must refuse
+# the placed layout with standard cells of 5% of the core area removed, more than the utilization window is wide,
+# which the window must refuse wherever in it the layout lies
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
@@ -15,7 +16,7 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set target [expr {0.03 * [$core dx] * [$core dy]}]
+set target [expr {0.05 * [$core dx] * [$core dy]}]
 set removed 0.0
 foreach inst [$block getInsts] {
   if {$removed >= $target} break
