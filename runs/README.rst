@@ -111,3 +111,27 @@ One row for each run that decided something. Slacks are in ns at the slow corner
      - 2 edges (Metal3, Metal5)
      - 0
      - 1.075 mm2 cells, 50.1%
+   * - trials at 6.666 ns, floorplan of release 1.0 to the committed flow (closure-150)
+     - global route, twelve trials
+     - +0.025 to +0.386 at 6.666 ns (flow's estimate after repair)
+     - 0
+     - +0.10 (flow's estimate)
+     - 1 to 15 tracks
+     - not run
+     - 51.79% to 53.78%
+   * - layout closed at 6.666 ns, commit 5046af3 (closure-150)
+     - sign-off checks of the timing group, both grades
+     - +0.351 at 6.666 ns, +1.186 at 7.5 ns
+     - 0
+     - +0.086 (fast)
+     - 2 tracks
+     - 0
+     - 1.125 mm2 cells, 51.91%
+   * - ECO stage on damaged copies of the layout closed at 6.666 ns (eco-repair)
+     - ECO and detailed route
+     - -2.389 to +0.046 (far load), -0.415 to +0.079 (weak drivers)
+     - 0 after
+     - -0.272 to +0.064 (late clock)
+     -
+     - 0
+     - 9 buffers, 15 hold cells
