@@ -195,4 +195,4 @@ The GDS has no metal fill beyond the standard-cell fillers, and the kit's densit
 Latency and event spacing
 -------------------------
 
-The upstream accept logic schedules by the fixed latency D and the two spacing rules P and G of the interface document (sections Latency and Sender's obligations). With N = 4, the record's first beat is on ``rec_data`` 1,160 ``core_clk`` cycles after the cycle in which the event's last beat was on ``ev_data``, end markers are at least 1,088 cycles apart and a start marker comes at least 128 cycles after the previous end marker. These figures follow N, which the ``ID`` register gives. An event that breaks a rule is dropped without a record and counted in ``DROP_COUNT``, and no record ever leaves at another latency.
+The upstream accept logic schedules by the fixed latency D and the two spacing rules P and G of the interface document (sections Latency and Sender's obligations). With N = 4, the record's first beat is on ``rec_data`` 1,160 ``core_clk`` cycles after the cycle in which the event's last beat was on ``ev_data``, end markers are at least 1,088 cycles apart and a start marker comes at least 128 cycles after the previous end marker. In time this is 8.70 us of latency and 8.16 us between end markers at 133 MHz, and 7.73 us and 7.25 us at 150 MHz. These figures follow N, which the ``ID`` register gives. An event that breaks a rule is dropped without a record and counted in ``DROP_COUNT``, and no record ever leaves at another latency.
