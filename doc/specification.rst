@@ -731,4 +731,6 @@ The drop therefore sets neither the width nor the pitch, and both are taken as s
 
 In run fixed-outline the sustained workload drew 8.62 mW, and the drop was 1.78 mV (0.15%) on VDD and 1.18 mV (0.10%) on VSS, with at most 0.06 mV at the SRAMs' supply pins. The table's even current density misses where the worst VDD point lies, at a cluster of clock tree buffers near (1129, 1081) um, where one rail carries up to 69 uA from the stacks 200 um apart. Those buffers toggle at the clock rate in the workload already, so at the current bound the drop grows by about the 5.2 mV of the table, to about 0.6%, within the slice's 1%.
 
+At 150 MHz every switching current rises by the ratio of the clock rates, 7.5 / 6.666 = 1.125, and leakage stays. The vectorless bound becomes about 216 mW, 180 mA, still below the 200 mA for which the straps are sized, so the width and pitch stand for both speed grades, and the table's drops at the bound hold as they are. The sustained workload at 150 MHz is given with its drop in the integration notes (section Power).
+
 The first set lies west of ``u_param_sram0``, because the rows between the core's west edge and that SRAM's halo reach no other strap. The rows in the gap between the two parameter SRAMs reach no set either, so the power grid adds one short pair of straps over them (VDD at x = 868.0 um and VSS at 890.8 um). The pair runs down to the first full-width rows below the SRAMs' halos and is fed through their via stacks, so the chip need not connect it.
