@@ -76,8 +76,8 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the timer propagates the tie cells' constants and test_mode's case analysis, which leaves those nets without a
-# transition, so design repair runs with the tie cells' outputs lifted and test_mode free, and both are put back
+# the timer propagates the tie cells' constants, which leaves their nets without a transition, so design repair runs
+# with the tie cells' outputs lifted, and they are put back after
 proc repair_design_all_nets {} {
   set lifted {}
   foreach inst [$::block getInsts] {
@@ -89,12 +89,36 @@ proc repair_design_all_nets {} {
       }
     }
   }
-  unset_case_analysis [get_ports test_mode]
   repair_design
-  set_case_analysis 0 [get_ports test_mode]
   foreach {iterm net} $lifted {
     $iterm connect $net
   }
+  strengthen_static_tree test_mode
+}
+
+# test_mode is held by case analysis, and freeing it for repair would open the reset bypass and let repair chain
+# buffers along core_rst_n ahead of the synchronizers, so its buffers and inverters get a strong drive instead
+proc strengthen_static_tree {port} {
+  set nets [list [[$::block findBTerm $port] getNet]]
+  set resized 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName] -> kind]} continue
+      set strong [[ord::get_db] findMaster sg13g2_${kind}_8]
+      if {[$inst getMaster] ne $strong} {
+        $inst swapMaster $strong
+        incr resized
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+  }
+  puts "strengthened $resized buffers and inverters behind $port"
 }
 
 proc save_stage {name} {
