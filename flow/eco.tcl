@@ -45,7 +45,9 @@ proc eco_timing {} {
       dict set summary $kind,$corner [sta::worst_slack -$kind -scene $corner]
     }
   }
+  set lifted [lift_ties]
   dict set summary slew [sta::max_slew_violation_count]
+  restore_ties $lifted
   dict set summary capacitance [sta::max_capacitance_violation_count]
   dict set summary fanout [sta::max_fanout_violation_count]
   return $summary
@@ -148,7 +150,7 @@ foreach net [signal_nets] {
 
 global_route -start_incremental
 if {$repair_limits} {
-  repair_design
+  repair_design_all_nets
 }
 # cells that stay keep their size and place, so that only new and larger cells need room
 if {$repair_setup} {

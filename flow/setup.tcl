@@ -76,9 +76,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the timer propagates the tie cells' constants, which leaves their nets without a transition, so design repair runs
-# with the tie cells' outputs lifted, and they are put back after
-proc repair_design_all_nets {} {
+# the timer propagates the tie cells' constants, which leaves their nets without a transition, so design repair and
+# the count of limit violations run with the tie cells' outputs lifted, and they are put back after
+proc lift_ties {} {
   set lifted {}
   foreach inst [$::block getInsts] {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
@@ -89,10 +89,19 @@ proc repair_design_all_nets {} {
       }
     }
   }
-  repair_design
+  return $lifted
+}
+
+proc restore_ties {lifted} {
   foreach {iterm net} $lifted {
     $iterm connect $net
   }
+}
+
+proc repair_design_all_nets {} {
+  set lifted [lift_ties]
+  repair_design
+  restore_ties $lifted
   strengthen_static_tree test_mode
 }
 
