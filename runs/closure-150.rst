@@ -1,7 +1,7 @@
 Closure at 6.666 ns
 ===================
 
-The flow's SDC moved from 7.5 ns to 6.666 ns (commit 7500178) with a maximum transition of 0.59 ns on data and 0.25 ns on clocks and a fanout of 8 (specification, section Transition and fanout limits), so that synthesis, every repair step and the ECO stage close the layout at the 150 MHz grade. Synthesis estimates 54,512 cells with 0.08 ns to spare, against 53,899 cells for release 1.0. Eleven trials then ran to global route at four threads, each from synthesis with the same netlist, before any detailed routing. A trial takes about three minutes.
+The flow's SDC moved from 7.5 ns to 6.666 ns (commit 7500178) with a maximum transition of 0.59 ns on data and 0.25 ns on clocks and a fanout of 8 (specification, section Transition and fanout limits), so that synthesis, every repair step and the ECO stage close the layout at the 150 MHz grade. Synthesis estimates 54,512 cells with 0.08 ns to spare, against 53,899 cells for release 1.0. Thirteen trials then ran to global route at four threads, each from synthesis with the same netlist, before any detailed routing. A trial takes about three minutes.
 
 Trials to global route
 ----------------------
@@ -155,8 +155,19 @@ Utilization is the standard cells and SRAMs over the core (2,838,248 um2) after 
      - +0.194
      - +0.193
      - +0.110
+   * - 13
+     - as 12, with ``test_mode`` kept under case analysis and its buffers and inverters at drive 8 (see below)
+     - 51.84%
+     - 1 / 1
+     - 473
+     - 
+     - 
+     - 
+     - 
+     - 
+     - +0.12
 
-Trial 1 closes with the floorplan of release 1.0, and the transition limit alone removes the weak edge of release 1.0's worst path: the drive-1 repair buffer on the weight SRAM read is gone, and the read rises from -0.02 ns (the plan's estimate for release 1.0 at 6.666 ns) to +0.793 ns. It leaves the SRAM output registers where the placer puts them, up to 600 um from the parameter SRAMs' pins, against the plan's rule.
+Trial 13 was not read group by group at global route. Trial 1 closes with the floorplan of release 1.0, and the transition limit alone removes the weak edge of release 1.0's worst path: the drive-1 repair buffer on the weight SRAM read is gone, and the read rises from -0.02 ns (the plan's estimate for release 1.0 at 6.666 ns) to +0.793 ns. It leaves the SRAM output registers where the placer puts them, up to 600 um from the parameter SRAMs' pins, against the plan's rule.
 
 The output registers at their pins (trial 6) give every SRAM read about 1 ns or more. Each register is found by query as the flip-flop whose D pin is on an ``A_DOUT`` net, and placed fixed in one of two rows outside the halo on the pin edge, as near its pin as the rows allow. This adds no cells.
 
@@ -178,12 +189,16 @@ Nets that never switch
 
 The sign-off's timing of trial 11 failed its electrical check on 357 pins at the slow corner, up to 1.79 ns against 0.59 ns, on two kinds of net that the flow's timer gives no transition at all. The tie cell that synthesis gives the reset pins of the flip-flops without a reset drives 8,390 pins through a tree of buffers that global placement builds for fanout, some of drive 1 on 500 um of wire (``rebuffer1298``, 1.34 ns at ``u_cluster_regfile.g_entry[9].data[0]``). The ``test_mode`` port, under case analysis in the flow, drives a drive-1 inverter with 1.3 mm of wire (``_3999_``, 1.79 ns). The flow's timer propagates the tie cells' constants and the case analysis, so repair never saw these nets, while the sign-off reads every net. A weak driver on a long net into reset pins also lets switching neighbours couple a glitch onto it (the repair's own warning RSZ-9971 named one such net, at 0.63 of the supply), so the nets are repaired rather than left out of the limit.
 
-Design repair now runs with the tie cells' outputs lifted and ``test_mode`` free, and puts both back afterwards (``repair_design_all_nets`` in ``flow/setup.tcl``). At placement this inserted 760 buffers in 567 nets and resized 267 cells, about 0.3 points of utilization, which the cell-area budget absorbs.
+Design repair now runs with the tie cells' outputs lifted, and puts them back afterwards (``lift_ties``, ``restore_ties`` and ``repair_design_all_nets`` in ``flow/setup.tcl``). At placement this inserted 760 buffers in 567 nets and resized 267 cells, about 0.3 points of utilization, which the cell-area budget absorbs.
+
+Trial 12 also freed ``test_mode`` while design repair ran. That opened the reset bypass, in which ``test_mode`` hands ``core_rst_n`` straight to every flip-flop, and repair chained about 30 buffers along the ``core_rst_n`` net ahead of the reset synchronizers. The sign-off passed, but the project's reset test with SDF delays failed at the slow corner at 7.5 ns: the core synchronizer needed 3.27 ns of release margin against the interface's 2.0 ns, two releases 2.0 ns ahead of an edge were taken one edge late, and events were lost (``ERROR_FLAGS`` 1). ``rec_valid`` also fell 6.51 ns after ``core_rst_n`` instead of 4.74 ns. Trial 13 keeps ``test_mode`` under case analysis and sets the buffers and inverters behind the ``test_mode`` port to drive 8 instead (three cells), which was all that the sign-off had found over the limit there.
+
+On trial 13's routed layout the sign-off still found 7 reset pins behind one tie tree at 0.62 ns, which detailed routing had lengthened past the global-route estimate, and which the ECO stage's count of limit violations did not see. The ECO stage now counts and repairs with the tie cells lifted too. On the same routed layout it then found 21 slew violations, resized 34 cells, inserted 45 buffers and rerouted 129 nets, router clean, with setup +0.127 to +0.124 ns and hold +0.032 ns unchanged in its extraction. The 6 violations it left are clock nets of ``core_clk`` at 0.30 to 0.34 ns in the flow's extraction, which the stage does not repair and which the sign-off reads within 0.25 ns.
 
 Layout
 ------
 
-Trial 12 is the committed flow (commit 5046af3), and the release's layout. ``make gds`` from synthesis takes 3 min 2 s at four threads.
+Trial 13, with the ECO stage that counts the tie trees, is the committed flow (commit 594cfe5). ``make gds`` from synthesis takes about 4 min at four threads.
 
 .. list-table::
    :header-rows: 1
@@ -195,36 +210,46 @@ Trial 12 is the committed flow (commit 5046af3), and the release's layout. ``mak
      - sign-off
      - release 1.0 (7.5 ns), sign-off
    * - setup WNS at 6.666 ns, slow corner
-     - +0.11
-     - +0.120
-     - +0.351
-     - 
+     - +0.12
+     - +0.124
+     - +0.349
+     -
    * - setup WNS at 7.5 ns, slow corner
-     - 
-     - 
-     - +1.186
+     -
+     -
+     - +1.18
      - +0.809
    * - hold WNS, fast corner
      - +0.10
-     - +0.061
-     - +0.086
+     - +0.032
+     - +0.057
      - +0.087
    * - utilization
-     - 51.91%
-     - 51.91%
-     - 
+     - 51.84%
+     - 51.87%
+     -
      - 50.15%
    * - router violations
      -
      - 0
      -
      - 0
+   * - release margin that the core synchronizer needs, slow corner, reset test with SDF delays
+     -
+     -
+     - 0.95 ns (trial 12: 3.27 ns)
+     - 0.83 ns
+   * - ``core_rst_n`` to ``rec_valid``, slow corner
+     -
+     - 3.78 ns (trial 12: 6.51 ns)
+     -
+     - 4.74 ns
 
-The sign-off figures come from ``signoff run --only timing`` of both configurations on this layout (all eight timing checks passed for each). The worst setup path of both grades is now the match loop's read of the register file, ``u_cluster_regfile.g_entry[9].data[12]`` to ``u_match_unit.seed_half_key[5]`` (+0.351 ns at 6.666 ns). The worst hold path is the ring bridge's command data into ``u_weight_sram2`` (+0.086 ns). The ECO stage found nothing to repair on this layout.
+The sign-off figures come from ``signoff run --only timing`` of both configurations on this layout, in which all eight timing checks passed for each. The worst setup path at both grades runs from ``u_match_unit.obj_seed_layer[0]`` to ``u_object_builder.first_em_energy[4]`` (+0.349 ns at 6.666 ns), and the worst hold path from ``u_cluster_regfile.window_hit[11]`` to ``u_cluster_regfile.g_entry[11].data[22]`` (+0.057 ns). Global routing leaves one track over on one gcell edge, at (1044.0, 1080.0) um under ``u_param_sram1``, the spot of release 1.0.
 
 Not done
 --------
 
 - The register file's region was not moved next to the match unit beyond release 1.0's region, whose east edge the match unit already abuts. Trials 2 to 5 show that fencing the two together costs utilization and slack on this tree, and no fix for the register file's late gated clock branches was tried.
-- No new useful skew was applied. The tree keeps release 1.0's lead of 0.4 ns on each SRAM clock, and trial 12 shows slack on both sides of the SRAMs at that lead on the global routes: reads +1.071 to +1.260 ns (bias, weight and parameter SRAMs) and inputs +1.024 ns (the ring bridge's read enable into ``u_param_sram1``). No other clock was skewed on purpose.
-- No RTL changed: no path in these runs called for it, and the match loop, which limits both grades, keeps +0.351 ns at 6.666 ns in the sign-off's timing.
+- No new useful skew was applied. The tree keeps release 1.0's lead of 0.4 ns on each SRAM clock, and trial 12 showed slack on both sides of the SRAMs at that lead on the global routes: reads +1.071 to +1.260 ns (bias, weight and parameter SRAMs) and inputs +1.024 ns (the ring bridge's read enable into ``u_param_sram1``). No other clock was skewed on purpose.
+- No RTL changed: no path in these runs called for it, and the worst path at 6.666 ns keeps +0.349 ns in the sign-off's timing.
