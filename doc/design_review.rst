@@ -181,5 +181,5 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
      - The fixed outline leaves about 52,000 um2 of cells below the utilization window's 52%, and global routing already ended 2 tracks over under the parameter SRAMs, where the plan moves registers and the match unit.
      - serious
      - Trials to global route came first, with a cell-area budget on setup repair (51.3% to the tree, 51.9% at global route). The output registers that the plan moves stay in two rows at their SRAMs' pins, and the match unit was not fenced.
-     - twelve trials to global route (run closure-150)
-     - passes: 51.91%, 2 tracks over on 2 gcell edges
+     - thirteen trials to global route (run closure-150)
+     - passes: 51.87%, 1 track over on 1 gcell edge

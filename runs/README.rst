@@ -120,13 +120,21 @@ One row for each run that decided something. Slacks are in ns at the slow corner
      - not run
      - 51.79% to 53.78%
    * - layout closed at 6.666 ns, commit 5046af3 (closure-150)
-     - sign-off checks of the timing group, both grades
+     - sign-off checks of the timing group, both grades; reset test with SDF delays FAIL
      - +0.351 at 6.666 ns, +1.186 at 7.5 ns
      - 0
      - +0.086 (fast)
      - 2 tracks
      - 0
-     - 1.125 mm2 cells, 51.91%
+     - 1.125 mm2 cells, 51.91%; the core synchronizer needs 3.27 ns of release margin
+   * - layout closed at 6.666 ns, commit 594cfe5 (closure-150)
+     - sign-off checks of the timing group, both grades
+     - +0.349 at 6.666 ns, +1.18 at 7.5 ns
+     - 0
+     - +0.057 (fast)
+     - 1 track
+     - 0
+     - 1.124 mm2 cells, 51.87%
    * - ECO stage on damaged copies of the layout closed at 6.666 ns (eco-repair)
      - ECO and detailed route
      - -2.389 to +0.046 (far load), -0.415 to +0.079 (weak drivers)
