@@ -296,4 +296,4 @@ The same four targets ran again on the routed layout of run closure-150 (trial 1
 
 That layout itself needed no ECO: the stage found setup +0.120 ns and hold +0.061 ns in its own extraction and no limit violation, and passed the database through unchanged. The negative tests above were not repeated on it.
 
-The layout of commit 594cfe5 (run closure-150, trial 13) was the first that the stage changed in the flow itself. Counting the tie cells' buffer trees, which the timer had left without transitions, it found 21 slew violations after detailed routing, resized 34 cells, inserted 45 buffers and rerouted 129 nets, with 0 router and 0 antenna violations, in 28 s. Setup stayed at +0.124 ns (+0.127 ns before) and hold at +0.032 ns in its extraction, and 6 clock nets stayed over the 0.25 ns clock limit in that extraction, because the stage leaves clock nets to the tree. The sign-off's electrical check then passed at both grades. The four targets were not run on this layout.
+The layout of commit 594cfe5 (run closure-150, trial 13) was the first that the stage changed in the flow itself. Counting the tie cells' buffer trees, which the timer had left without transitions, it found 21 slew violations after detailed routing, resized 34 cells, inserted 45 buffers and rerouted 129 nets, with 0 router and 0 antenna violations, in 33 s. Setup stayed at +0.124 ns (+0.127 ns before) and hold at +0.032 ns in its extraction, and 6 clock nets stayed over the 0.25 ns clock limit in that extraction, because the stage leaves clock nets to the tree. The sign-off's electrical check then passed at both grades. The four targets were not run on this layout.
