@@ -176,7 +176,7 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
      - serious
      - Both configurations are signed off and recorded with ``--record`` on the new layout by ``make signoff``, each with its own rows in ``runs/signoff.csv``. Release 1.0 stays buildable from commit 8f3eaaf (README, section Release 1.0 and the speed grades).
      - ``make signoff`` from a clean checkout of the release commit (run record release-1.1)
-     - open: the whole runs of the release candidate had not ended (run record release-1.1)
+     - 133 MHz: SIGNOFF PASS with its rows recorded; 150 MHz run not ended (run record release-1.1)
    * - S3
      - The fixed outline leaves about 52,000 um2 of cells below the utilization window's 52%, and global routing already ended 2 tracks over under the parameter SRAMs, where the plan moves registers and the match unit.
      - serious

@@ -3,7 +3,7 @@ Release candidate 1.1
 
 The release candidate 1.1 of ``l2t_slice`` is commit 594cfe5: one layout closed at 6.666 ns and judged at two speed grades, 133 MHz (``signoff/l2t_slice.toml``) and 150 MHz (``signoff/l2t_slice_150.toml``). It was built and judged from a clean checkout of that commit with an empty build folder, on four threads for every layout step. The RTL is that of release 1.0.
 
-The release procedure was not completed before the hand-off. Both whole sign-off runs were still in the DRC check when this record was written, so neither had a verdict, and neither had written its figures to ``runs/signoff.csv``. Every other check of the 133 MHz configuration had passed. The 150 MHz configuration had passed all but four checks: bench, coverage and mutants were open on the rows of ``tb/pending``, and gatesim failed on the same framing run of the locked testbench on both netlists, for which a pending row was added after the release commit.
+The release procedure was not completed before the hand-off. The whole run of the 133 MHz grade ended in SIGNOFF PASS (29 checks passed; not applicable: frozen, rebuilt, levels, faults, record), and wrote its figures to ``runs/signoff.csv``. The 150 MHz run was still in DRC: it had passed all but four checks, with bench, coverage and mutants open on the rows of ``tb/pending``, and gatesim failing on the same framing run of the locked testbench on both netlists, for which a pending row was added after the candidate.
 
 Steps and run times
 -------------------
@@ -19,8 +19,8 @@ Steps and run times
      - about 4 min
      - final DEF identical to that of run closure-150, trial 13 (same MD5)
    * - ``make signoff``: ``signoff run signoff/l2t_slice.toml --record``
-     - over 103 min, not ended
-     - every check passed but drc, which was still running; goals and record had not run
+     - 113 min
+     - SIGNOFF PASS, 29 checks passed, DRC 0 markers (6455 s into the run), figures recorded
    * - ``make signoff``: ``signoff run signoff/l2t_slice_150.toml --record``, beside it
      - over 103 min, not ended
      - bench, coverage and mutants open (pending), gatesim failed on the framing run, drc still running, the rest passed
@@ -36,12 +36,12 @@ Steps and run times
 
 ``make signoff`` had not ended when this record was written.
 
-The whole run of the 133 MHz grade, before its DRC check::
+The whole run of the 133 MHz grade ended::
 
-    PASS  lock, design, size, placement, structure, bench, coverage, crossings, grid, antenna, equiv, macros,
-          parasitics, electrical, slack, corners, exceptions, constrained, clocks, sdc, gatesim, rtl,
-          mutants, routing, power, lvs, ir
-    N/A   frozen, rebuilt
+    PASS  drc          3 of 3 items passed, 6455 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS l2t_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Not run
 -------
@@ -114,5 +114,5 @@ Timing from ``signoff run --only timing`` of both configurations on the same lay
      - passed
    * - DRC
      - clean
-     - not ended
-     - not ended
+     - 0 markers
+     - not ended (same GDS)

@@ -2,19 +2,19 @@ name,figure,value
 l2t_slice,bench_event_interval_cycles,1088
 l2t_slice,bench_latency_cycles,1160
 l2t_slice,bench_mac_lanes,4
-l2t_slice,cell_area_um2,1.0749e+06
+l2t_slice,cell_area_um2,1.12367e+06
 l2t_slice,core_area_um2,2.83825e+06
 l2t_slice,die_area_um2,2.86777e+06
 l2t_slice,event_interval_excess_cycles,0
 l2t_slice,excepted_endpoints,2120
 l2t_slice,exceptions,22
-l2t_slice,hold_slack_ns,0.087274
+l2t_slice,hold_slack_ns,0.057037
 l2t_slice,latency_excess_cycles,-24
 l2t_slice,latency_spread_cycles,0
 l2t_slice,max_delays_ns,47.5
 l2t_slice,period_ns,7.5
-l2t_slice,power_mw,8.62216
-l2t_slice,setup_slack_ns,0.809234
-l2t_slice,synth_cells,53899
+l2t_slice,power_mw,8.23496
+l2t_slice,setup_slack_ns,1.18314
+l2t_slice,synth_cells,54505
 l2t_slice,timed_endpoints,64161
-l2t_slice,wire_length_um,4.48162e+06
+l2t_slice,wire_length_um,4.71439e+06
