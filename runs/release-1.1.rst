@@ -19,7 +19,7 @@ Steps and run times
      - about 4 min
      - final DEF identical to that of run closure-150, trial 13 (same MD5)
    * - ``make signoff``: ``signoff run signoff/l2t_slice.toml --record``
-     - 113 min
+     - 108 min
      - SIGNOFF PASS, 29 checks passed, DRC 0 markers (6455 s into the run), figures recorded
    * - ``make signoff``: ``signoff run signoff/l2t_slice_150.toml --record``, beside it
      - over 103 min, not ended
