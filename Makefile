@@ -186,7 +186,7 @@ FINAL_GDS := $(FLOW_DIR)/10_finish.gds
 FINAL_PNG := $(FLOW_DIR)/10_finish.png
 SIGNOFF_TIMEOUT ?= 10800
 
-.PHONY: cts route eco test-eco test-eco-buffer test-eco-hold test-eco-no-change gds signoff own-checks slack check-final test-check-final antenna-strict
+.PHONY: cts route eco test-eco test-eco-buffer test-eco-hold test-eco-no-change gds signoff own-checks slack check-final test-check-final antenna-strict density
 
 cts: $(CTS_DB)
 
@@ -326,6 +326,11 @@ own-checks: $(FINAL_GDS)
 # the stricter antenna deck on the final GDS
 antenna-strict: $(FINAL_GDS)
 	sh scripts/antenna_strict.sh $(FINAL_GDS) $(BUILD)/antenna
+
+# the kit's density rules on the final GDS (about 15 minutes); the slice has no metal fill, so this fails
+# until the chip's fill is added (integration notes, section Metal fill and density)
+density: $(FINAL_GDS)
+	sh scripts/density.sh $(FINAL_GDS) $(BUILD)/density 4
 
 slack: $(FINAL_GDS)
 	$(foreach grade,$(GRADES),timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP)$(GRADE_SUFFIX_$(grade)).toml \
