@@ -128,13 +128,13 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
      - serious
      - Only ``rec_valid`` clears asynchronously, from a reset synchronizer of its own that drives nothing else, and the other record lines reset synchronously from the memory reset, so they change only at ``core_clk`` edges. A beat that the merger takes with ``rec_valid`` high is whole, and ``rec_valid`` falls within 7.5 ns (interface document, section Resets).
      - ``+test=core_reset`` (core reset during a record) on the RTL and, by ``make reset-sdf-sim``, on the routed netlist with SDF delays at both corners; ``make check-reset-output`` (``core_rst_n`` to ``rec_valid`` at most 7.5 ns at the slow corner)
-     - passes: 3.8 ns at the slow corner (release candidate 1.1; 4.7 ns in release 1.0)
+     - passes: 3.8 ns at the slow corner (release 1.1; 4.7 ns in release 1.0)
    * - R19
      - The reset input rises 1 ns before a clock edge E. Edge 0 was defined as the first edge at least 2.0 ns after the release, that is E + 1 period, while the slice may take E, so its first transfer can come at the defined edge 1, against the rule that nothing is accepted at edge 0 or 1. A release just after E was not covered at all.
      - moderate
      - Edge 0 is the first edge after the release. A release at least 2.0 ns ahead gives the first transfer at edge 2; a closer one gives edge 2 or 3, and a sender that cannot keep the 2.0 ns starts at edge 3 (interface document, section Resets).
      - the SDF runs report the release margin that each synchronizer needs; the bench's core reset during a record releases the reset at a falling edge
-     - passes at 7.5 ns: 0.96 ns needed for ``core_rst_n`` at the slow corner (release candidate 1.1; 0.83 ns in release 1.0). At 6.666 ns the locked testbench releases the reset inside the window and fails (run record release-1.1)
+     - passes at 7.5 ns: 0.96 ns needed for ``core_rst_n`` at the slow corner (release 1.1; 0.83 ns in release 1.0). At 6.666 ns the locked testbench releases the reset inside the window and fails (run record release-1.1)
    * - R20
      - The chip's grid drops 12 mV down to the crossings while the slice may drop 36 mV, 4% at a cell, although the requirements share the 3% between the levels.
      - moderate
@@ -176,7 +176,7 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
      - serious
      - Both configurations are signed off and recorded with ``--record`` on the new layout by ``make signoff``, each with its own rows in ``runs/signoff.csv``. Release 1.0 stays buildable from commit 8f3eaaf (README, section Release 1.0 and the speed grades).
      - ``make signoff`` from a clean checkout of the release commit (run record release-1.1)
-     - 133 MHz: SIGNOFF PASS with its rows recorded; 150 MHz run not ended (run record release-1.1)
+     - passes: both grades recorded with ``--record`` on the new layout, 133 MHz SIGNOFF PASS (its release run too, with every recorded figure compared), 150 MHz SIGNOFF OPEN on the pending framing run (run record release-1.1)
    * - S3
      - The fixed outline leaves about 52,000 um2 of cells below the utilization window's 52%, and global routing already ended 2 tracks over under the parameter SRAMs, where the plan moves registers and the match unit.
      - serious

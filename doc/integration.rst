@@ -11,7 +11,7 @@ The slice is a rectangle of 2393.28 x 1198.26 um (2,867,772 um2), its long side 
 Speed grades
 ------------
 
-The slice comes in two speed grades, 133 MHz (``core_clk`` at 7.5 ns) and 150 MHz (6.666 ns), which are the same layout and the same views. The chip picks a grade by the period at which it clocks ``core_clk`` and by the chip SDC files that it reads. Everything else is the same in both grades: the port budgets in ns, the ring at 50 ns, scan shift at 40 ns, the reset rules, and the latency and event spacing in cycles (section Latency and event spacing), which are shorter in time at 150 MHz. The 150 MHz grade meets its timing, layout and power targets on the same layout, but its sign-off stays open on testbench items, listed in ``tb/pending``. The release candidate 1.1 had not finished its sign-off when these notes were written (run record release-1.1).
+The slice comes in two speed grades, 133 MHz (``core_clk`` at 7.5 ns) and 150 MHz (6.666 ns), which are the same layout and the same views. The chip picks a grade by the period at which it clocks ``core_clk`` and by the chip SDC files that it reads. Everything else is the same in both grades: the port budgets in ns, the ring at 50 ns, scan shift at 40 ns, the reset rules, and the latency and event spacing in cycles (section Latency and event spacing), which are shorter in time at 150 MHz. Release 1.1 signs off the 133 MHz grade (SIGNOFF PASS, also with ``--release``). The 150 MHz grade meets its timing, layout, power and drop targets on the same layout, but its sign-off stays open on the locked testbench's framing run, listed in ``tb/pending``, and it is not released (run record release-1.1). A chip that clocks the slice at 6.666 ns uses a grade that is not signed off.
 
 Views
 -----
@@ -123,7 +123,7 @@ The chip must deliver ``ring_clk`` to neighbouring slices with a skew smaller th
 Timing at the ports
 -------------------
 
-The budgets are external delays counted from the mean arrival of the clock at the slice's registers, which lies 1.67 ns after the ``core_clk`` pin at the slow corner and 0.74 ns at the fast corner, and 1.33 ns and 0.58 ns after the ``ring_clk`` pin (release candidate 1.1, from the views' arrival tables; release 1.0 had 1.70, 0.75, 1.21 and 0.54 ns). The Liberty models of ``make views`` give the same paths against the clock pin, which is what the chip's timing uses. Skew between the clock at the slice and at the hit receiver, the merger or the neighbouring slice is the chip's to absorb.
+The budgets are external delays counted from the mean arrival of the clock at the slice's registers, which lies 1.67 ns after the ``core_clk`` pin at the slow corner and 0.74 ns at the fast corner, and 1.33 ns and 0.58 ns after the ``ring_clk`` pin (release 1.1, from the views' arrival tables; release 1.0 had 1.70, 0.75, 1.21 and 0.54 ns). The Liberty models of ``make views`` give the same paths against the clock pin, which is what the chip's timing uses. Skew between the clock at the slice and at the hit receiver, the merger or the neighbouring slice is the chip's to absorb.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +159,7 @@ Clocks and resets
 ``core_clk`` (133 MHz, or 150 MHz in the faster grade) and ``ring_clk`` (20 MHz) are asynchronous, and ``ring_clk`` may be stopped in functional use. Both come from the chip's clock network as free-running clocks with a duty cycle near 50%. The slice builds its own trees behind each clock pin, and ``core_clk`` enters the four slices with the skew that the chip's tree gives, which the port budgets above leave to the chip. A core reset alone clears the event path, the record port and the status counters, and keeps the configuration and the SRAM contents, so processing resumes with the same setup. A record in progress is cut off without ``rec_end``, and events in flight send no record. A ring reset alone clears the ring window and its request and leaves the core running. Both together, as at power-on, also clear the configuration and set ``stop`` (interface document, section Resets). Both reset inputs assert asynchronously and are released through synchronizers inside the slice, so the chip needs no reset timing of its own beyond these rules:
 
 - A reset release counts for a clock edge only if it reaches the pin at least 2.0 ns before that edge (interface document, section Resets). The first transfer after a reset is accepted at the second edge after the one that counts.
-- A core reset clears ``rec_valid`` asynchronously within 7.5 ns of ``core_rst_n`` falling (3.8 ns at the slow corner and 1.5 ns at the fast corner in the layout of the release candidate 1.1). The other record lines change only at ``core_clk`` edges, so a beat that the merger takes with ``rec_valid`` high is always whole. Where the fall of ``rec_valid`` meets the merger's capture edge, the merger's flip-flop may go metastable, as for any reset asserted asynchronously into a domain that stays running.
+- A core reset clears ``rec_valid`` asynchronously within 7.5 ns of ``core_rst_n`` falling (3.8 ns at the slow corner and 1.5 ns at the fast corner in the layout of release 1.1). The other record lines change only at ``core_clk`` edges, so a beat that the merger takes with ``rec_valid`` high is always whole. Where the fall of ``rec_valid`` meets the merger's capture edge, the merger's flip-flop may go metastable, as for any reset asserted asynchronously into a domain that stays running.
 - The core reset must be held for at least one ``core_clk`` period (interface document, section Resets). After it, the ring refuses core commands with reply 0xA for up to ten ``ring_clk`` periods, and the master sends a refused command again.
 - The ring resets of all four slices must be asserted together, and the master must send no frame while they are asserted, because a slice whose ring is reset in mid-frame passes the cut head of the frame to the slice above.
 - A reset of one domain alone must not overlap the other reset, because any overlap of the two clears the configuration.
@@ -185,7 +185,7 @@ The slice has one supply, VDD at 1.2 V, with VSS. Its supply pins are vertical T
 - straps at least 4 um wide, so that each crossing holds two TopVia2 cuts on the 2.2 um pin;
 - TopVia2 at every crossing of a strap with a pin of its net.
 
-The slice's static drop is analysed with the sources at these crossings alone, with the sparsest grid allowed (VDD straps every 200 um from 200 um above the south edge, VSS from 100 um), on the sustained workload at the typical corner. The 3% drop of each rail is shared between the levels: the slice takes 1% (12 mV) from the crossings to its cells, and the chip has 2% (24 mV) from its supply down to the crossings, TopVia2 included. The grid inside the slice is sized for a bound of 200 mA, at which the busiest crossing carries 5.0 mA, and the bound holds at 150 MHz (specification, section Power). The layout of the release candidate 1.1 gives, on the sustained workload at the typical corner (run release-1.1):
+The slice's static drop is analysed with the sources at these crossings alone, with the sparsest grid allowed (VDD straps every 200 um from 200 um above the south edge, VSS from 100 um), on the sustained workload at the typical corner. The 3% drop of each rail is shared between the levels: the slice takes 1% (12 mV) from the crossings to its cells, and the chip has 2% (24 mV) from its supply down to the crossings, TopVia2 included. The grid inside the slice is sized for a bound of 200 mA, at which the busiest crossing carries 5.0 mA, and the bound holds at 150 MHz (specification, section Power). The layout of release 1.1 gives, on the sustained workload at the typical corner (run release-1.1):
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +209,44 @@ Release 1.0's layout drew 8.62 mW at 133 MHz, with 0.15% on VDD and 0.10% on VSS
 Metal fill and density
 ----------------------
 
-The GDS has no metal fill beyond the standard-cell fillers, and the kit's density rules were not checked on it. The chip must add fill on Metal1 to Metal5 and TopMetal1 over the slice, outside the SRAMs, to the kit's density rules, and check density with the slice in place. The fill must respect the abstract's obstructions only as far as the kit's rules for fill next to drawn metal require, since the obstructions stand for the slice's own wiring.
+The GDS has no metal fill beyond the standard-cell fillers. The kit's density rules, run on the GDS of release 1.1 by ``make density``, fail every minimum: the slice's densities are
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - layer
+     - density
+     - kit's window
+   * - Activ
+     - 34.3%
+     - 35 to 55%
+   * - GatPoly
+     - 24.2%
+     - at least 15%
+   * - Metal1
+     - 26.5%
+     - 35 to 60%
+   * - Metal2
+     - 11.0%
+     - 35 to 60%
+   * - Metal3
+     - 15.7%
+     - 35 to 60%
+   * - Metal4
+     - 13.1%
+     - 35 to 60%
+   * - Metal5
+     - 13.6%
+     - 35 to 60%
+   * - TopMetal1
+     - 2.2%
+     - 25 to 70%
+   * - TopMetal2
+     - 0%
+     - 25 to 70%
+
+and the fill rules in windows (AFil.g, M2Fil.h to M5Fil.h) fail as well. The chip must add fill on Metal1 to Metal5 and TopMetal1 over the slice, outside the SRAMs, to the kit's density rules, and check density with the slice in place. The fill must respect the abstract's obstructions only as far as the kit's rules for fill next to drawn metal require, since the obstructions stand for the slice's own wiring.
 
 Latency and event spacing
 -------------------------

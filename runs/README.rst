@@ -143,3 +143,11 @@ One row for each run that decided something. Slacks are in ns at the slow corner
      -
      - 0
      - 9 buffers, 15 hold cells
+   * - release 1.1, commit d94cc0b, clean checkout (release-1.1)
+     - sign-off and release run of both grades: 133 MHz PASS, 150 MHz OPEN (release run FAIL on the pending rows)
+     - +1.183 at 7.5 ns, +0.349 at 6.666 ns
+     - 0
+     - +0.057 (fast)
+     - 1 track
+     - 0
+     - 1.124 mm2 cells, 51.87%
