@@ -77,11 +77,18 @@ module l2t_tb;
   realtime core_reset_fall;
   int seed;
 
+  // +fixed_phase gives every case of a phase sweep the same target, which the phase coverage must fail
+  bit fixed_phase;
+
+  // The ring clock's default period shares no short common multiple with either grade's core_clk period
+  // (10.27 against 7.5 ns repeats only after 7.7 us, against 6.666 ns after 34 ms), so the ring edges
+  // drift over the whole core_clk period in every run.
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "events";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.5;
-    if (!$value$plusargs("ring_ns=%f", ring_period)) ring_period = 10.0;
+    if (!$value$plusargs("ring_ns=%f", ring_period)) ring_period = 10.27;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    fixed_phase = $test$plusargs("fixed_phase");
   end
 
   // clocks
@@ -91,16 +98,130 @@ module l2t_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
-  // the ring clock starts off the core grid so that no two edges coincide
+  // The ring clock starts off the core grid so that no two edges coincide. A case that sweeps the phase
+  // between the clocks stretches one low phase of ring_clk by ring_stretch (see ring_negedge_at).
+  realtime ring_stretch;
+  bit ring_stretch_armed;
   initial begin
+    ring_stretch = 0.0;
+    ring_stretch_armed = 0;
     ring_clk = 0;
     #1.234;
-    forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(ring_period / 2.0) ring_clk = 1;
+      #(ring_period / 2.0) ring_clk = 0;
+      if (ring_stretch_armed) begin
+        #(ring_stretch);
+        ring_stretch_armed = 0;
+      end
+    end
   end
 
   longint cycle;
   initial cycle = 0;
   always @(posedge core_clk) cycle <= cycle + 1;
+
+  // the last rising edge of core_clk, and the value that cycle takes at it
+  realtime core_rise_time;
+  longint core_rise_cycle;
+  initial begin
+    core_rise_time = 0.001 - core_period / 2.0;
+    core_rise_cycle = 0;
+  end
+  always @(posedge core_clk) begin
+    core_rise_time = $realtime;
+    core_rise_cycle = core_rise_cycle + 1;
+  end
+
+  // the time of the rising edge at which cycle becomes c
+  function automatic realtime cycle_edge(longint c);
+    return core_rise_time + real'(c - core_rise_cycle) * core_period;
+  endfunction
+
+  // Phase of an asynchronous event against core_clk: the time from the event to the next rising edge of
+  // core_clk, in (0, period]. This is the lead of the interface document (section Resets): a release with
+  // a lead of 2.0 ns or more is taken at edge 2.
+  localparam real RELEASE_WINDOW_NS = 2.0;
+  localparam real PHASE_STEP_NS = 0.5;
+
+  function automatic real lead_of(realtime t);
+    real x;
+    x = t - core_rise_time;
+    x = x - core_period * $floor(x / core_period);
+    if (x > core_period - 0.0005) x = 0.0;
+    return core_period - x;
+  endfunction
+
+  // the first time at or after t at which an event has the given lead
+  function automatic realtime time_with_lead(realtime t, real lead);
+    realtime next_edge;
+    next_edge = t + lead_of(t);
+    if (next_edge - lead < t - 0.0005) next_edge = next_edge + core_period;
+    return next_edge - lead;
+  endfunction
+
+  // target lead of case n of count cases: evenly spaced over the period, in an interleaved order
+  function automatic real phase_target(int n, int count, int stride);
+    int k;
+    if (fixed_phase) return 0.5 * core_period;
+    for (int d = 2; d <= stride; d++)
+      if (stride % d == 0 && count % d == 0) stride = 1;
+    k = (n * stride) % count;
+    return (real'(k) + 0.5) * core_period / real'(count);
+  endfunction
+
+  // phases covered, by the name of the crossing, with the slowest and fastest ring clock of its cases
+  real phase_leads [string][$];
+  real phase_ring_min [string];
+  real phase_ring_max [string];
+
+  function automatic void expect_phases(string name);
+    phase_leads[name] = {};
+    phase_ring_min[name] = 0.0;
+    phase_ring_max[name] = 0.0;
+  endfunction
+
+  function automatic void note_phase(string name, realtime t);
+    if (!phase_leads.exists(name)) expect_phases(name);
+    if (phase_leads[name].size() == 0 || ring_period < phase_ring_min[name]) phase_ring_min[name] = ring_period;
+    if (phase_leads[name].size() == 0 || ring_period > phase_ring_max[name]) phase_ring_max[name] = ring_period;
+    phase_leads[name].push_back(lead_of(t));
+  endfunction
+
+  // each crossing's leads must cover the whole period in steps of at most PHASE_STEP_NS
+  function automatic void report_phases();
+    foreach (phase_leads[name]) begin
+      real leads [$];
+      real gap, largest;
+      int window;
+      string text;
+      leads = phase_leads[name];
+      leads.sort();
+      if (leads.size() == 0) begin
+        fail($sformatf("phase coverage: %s: no case ran", name));
+        continue;
+      end
+      largest = leads[0] + core_period - leads[leads.size() - 1];
+      window = 0;
+      text = "";
+      foreach (leads[i]) begin
+        if (i > 0) begin
+          gap = leads[i] - leads[i - 1];
+          if (gap > largest) largest = gap;
+        end
+        if (leads[i] < RELEASE_WINDOW_NS) window++;
+        text = {text, $sformatf(" %.2f", leads[i])};
+      end
+      $display("phase coverage: %s: %0d cases, core_clk %.3f ns, ring_clk %s ns, largest step %.3f ns, %0d inside the %.1f ns window; leads (ns):%s",
+               name, leads.size(), core_period,
+               (phase_ring_min[name] == phase_ring_max[name]) ? $sformatf("%.3f", phase_ring_min[name])
+                 : $sformatf("%.3f to %.3f", phase_ring_min[name], phase_ring_max[name]),
+               largest, window, RELEASE_WINDOW_NS, text);
+      if (largest > PHASE_STEP_NS + 0.0005)
+        fail($sformatf("phase coverage: %s: a step of %.3f ns between covered leads, more than %.1f ns", name,
+                       largest, PHASE_STEP_NS));
+    end
+  endfunction
 
   // failures
   int errors;
@@ -586,6 +707,35 @@ module l2t_tb;
     end
   endtask
 
+  // Phase sweeps. ring_negedge_at makes a falling edge of ring_clk come exactly at time want, by
+  // stretching one low phase of ring_clk by less than a period; the ring must be idle, and want must lie
+  // at least three ring periods ahead. ring_phase_start returns at a falling edge of ring_clk such that a
+  // frame queued there (with #0.1) starts at the next falling edge, and an event at offset after that
+  // start has the given lead against core_clk.
+  task automatic ring_negedge_at(realtime want);
+    realtime next_fall, distance;
+    longint periods;
+    @(negedge ring_clk);
+    next_fall = $realtime + ring_period;
+    distance = want - next_fall;
+    if (distance < ring_period - 0.0005) begin
+      fail($sformatf("ring phase: a falling edge wanted at %.3f ns, too soon after %.3f ns", want, $realtime));
+      return;
+    end
+    periods = longint'($floor((distance + 0.0005) / ring_period));
+    ring_stretch = distance - real'(periods) * ring_period;
+    ring_stretch_armed = ring_stretch > 0.0005;
+    repeat (periods + 1) @(negedge ring_clk);
+    if ($realtime - want > 0.002 || want - $realtime > 0.002)
+      fail($sformatf("ring phase: falling edge at %.3f ns, wanted at %.3f ns", $realtime, want));
+  endtask
+
+  task automatic ring_phase_start(realtime offset, real lead);
+    realtime start;
+    start = time_with_lead($realtime + 5.0 * ring_period + offset, lead) - offset;
+    ring_negedge_at(start - ring_period);
+  endtask
+
   // one process runs every command, follows it with status frames until it is no longer
   // pending, and checks the outcome
   typedef struct {
@@ -718,6 +868,15 @@ module l2t_tb;
 
   // setup
 
+  // the core reset's release, with its time for the sender's rule (first_event_after_reset)
+  realtime core_release_time;
+  initial core_release_time = 0.0;
+
+  function automatic void release_core_reset();
+    core_rst_n = 1;
+    core_release_time = $realtime;
+  endfunction
+
   // both resets fall together, as at power-on
   // the resets are first high for a few edges of each clock, so that the reset synchronizers' outputs
   // fall when they are asserted; a simulator without random start values sees no reset edge otherwise
@@ -735,7 +894,7 @@ module l2t_tb;
     @(negedge ring_clk);
     #0.1 ring_rst_n = 1;
     @(negedge core_clk);
-    #0.1 core_rst_n = 1;
+    #0.1 release_core_reset();
     monitor_on = 1;
     ring_monitor_on = 1;
     repeat (4) @(negedge ring_clk);
@@ -1075,9 +1234,11 @@ module l2t_tb;
     logic [59:0] got;
     logic [3:0] code, state;
     longint last_beat;
+    realtime request_time, start_time;
     int rejected, done;
     rejected = 0;
     done = 0;
+    expect_phases("writes near the halt: request edges");
     for (int offset = -12; offset <= 12; offset++) begin
       reg_write(CONTROL, 32'd0);
       stim.make_typical(beats, 3);
@@ -1085,10 +1246,14 @@ module l2t_tb;
       last_beat = last_accepted_end + latency_d + 8;
       reg_write(CONTROL, 32'd1);
 
-      // the frame is found about 81 core cycles after it is queued
-      while (cycle < last_beat + offset - 86) @(negedge core_clk);
+      // The write's request rises in the core_clk cycle before cycle last_beat + offset, with a lead against
+      // core_clk that the cases sweep over the period. The frame starts 61.5 ring periods before the request.
+      request_time = cycle_edge(last_beat + offset - 1) - phase_target(offset + 12, 25, 7);
+      start_time = request_time - 61.5 * ring_period;
+      while ($realtime < start_time - 8.0 * ring_period) @(negedge core_clk);
       wait (tx_frames.size() == 0 && tx_bits == 0);
-      @(negedge ring_clk);
+      ring_negedge_at(start_time - ring_period);
+      note_phase("writes near the halt: request edges", request_time);
       #0.1;
       tx_frames.push_back(make_frame(0, WRITE, THRESHOLD, config_threshold));
       tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
@@ -1117,28 +1282,41 @@ module l2t_tb;
     reg_write(CONTROL, 32'd0);
   endtask
 
-  // a second command found while the first handshake returns to zero; the ring clock is
-  // made fast for this, because at any slower rate the next frame comes after the handshake
+  // A second command found while the first handshake returns to zero. The ring clock is made fast for
+  // this, at core_clk / 10.27 rounded to 2 ps, because at a slower rate the next frame comes after the
+  // handshake: the two frames' starts lie at least 60 ring periods apart. With the ring clock in step with
+  // core_clk, the handshake ends at the same gap at every core_clk period. The second command is found
+  // 60 + gap ring periods after the first; the gaps run in steps of 2 up to the specification's bound on
+  // a pending command (4 ring_clk cycles plus 12 core_clk cycles after its frame has passed), so that
+  // the window holds both refused and taken commands at any period. The phase of the second command's
+  // found edge against core_clk is swept over the period from case to case.
+  int handshake_refused;
+  int handshake_taken;
+
   task automatic command_behind_handshake();
     logic [59:0] got;
     logic [3:0] first_code, second_code, state;
     logic [31:0] value;
     real saved_period;
-    int busy, taken;
+    int busy, taken, last_gap;
     busy = 0;
     taken = 0;
+    expect_phases("handshake sweep: second command found");
     wait (tx_frames.size() == 0 && tx_bits == 0 && ring_requests.size() == 0);
     repeat (2) @(negedge ring_clk);
     saved_period = ring_period;
-    ring_period = 1.0;
+    ring_period = 0.002 * $floor(core_period / 10.27 / 0.002 + 0.5);
+    last_gap = int'($ceil((12.0 * core_period + 4.0 * ring_period) / ring_period));
     repeat (8) @(negedge ring_clk);
 
-    for (int gap = 0; gap < 40; gap++) begin
-      @(negedge ring_clk);
+    for (int gap = 0; gap <= last_gap; gap += 2) begin
+      // the second command is found 119.5 + gap ring periods after the first frame starts
+      ring_phase_start((119.5 + real'(gap)) * ring_period, phase_target(gap / 2, last_gap / 2 + 1, 7));
       #0.01;
       tx_frames.push_back(make_frame(0, READ, ID, 32'd0));
       repeat (60 + gap) @(negedge ring_clk);
       #0.01;
+      note_phase("handshake sweep: second command found", $realtime - 0.01 + 60.5 * ring_period);
       tx_frames.push_back(make_frame(0, READ, THRESHOLD, 32'd0));
       tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
       pop_reply(got);
@@ -1169,6 +1347,10 @@ module l2t_tb;
         fail($sformatf("second read after a gap of %0d bits: reply %h", gap, second_code));
       end
     end
+    handshake_refused = busy;
+    handshake_taken = taken;
+    $display("commands behind a handshake: %0d refused, %0d taken, core_clk %.3f ns, ring_clk %.3f ns, second command 60 to %0d ring cycles after the first",
+             busy, taken, core_period, ring_period, 60 + last_gap);
     if (busy == 0 || taken == 0)
       fail($sformatf("commands behind a handshake: %0d refused, %0d taken; the sweep missed the handshake", busy, taken));
     readback = value;
@@ -1183,24 +1365,36 @@ module l2t_tb;
   int failed_reads;
   int done_reads;
 
-  // the first beat is sampled at edge 2 after the release
+  // The first event after a core reset, sent by the sender's rule of the interface document (section
+  // Resets): its first beat is sampled at edge 2 after a release with a lead of 2.0 ns or more, and at
+  // edge 3 after a release closer to edge 0.
+  int first_at_edge2;
+  int first_at_edge3;
+
   task automatic first_event_after_reset();
     event_beats_t beats;
     port_beat_t stream [$];
     longint edge_cycle;
+    int first_edge;
+    first_edge = (lead_of(core_release_time) >= RELEASE_WINDOW_NS) ? 2 : 3;
+    if (first_edge == 2) first_at_edge2++;
+    else first_at_edge3++;
     wait_driver();
-    @(posedge core_clk);
-    @(posedge core_clk);
+    repeat (first_edge) @(posedge core_clk);
     #0.01;
     edge_cycle = cycle;
     stim.make_typical(beats, 5);
     append_event(stream, beats, 0);
     drive_sequence(stream, 0);
-    if (job_first_cycle != edge_cycle) fail("first beat after the core reset not driven at edge 2");
-    if (!have_accepted) fail("first event after the core reset not accepted");
+    if (job_first_cycle != edge_cycle)
+      fail($sformatf("first beat after the core reset not driven at edge %0d", first_edge));
+    if (!have_accepted)
+      fail($sformatf("first event after the core reset not accepted (release %.3f ns before edge 0, first beat at edge %0d)",
+                     lead_of(core_release_time), first_edge));
   endtask
 
-  task automatic core_reset_case(bit is_read, real offset);
+  // n of count: the case's place in the sweeps of the request's and the release's phase against core_clk
+  task automatic core_reset_case(bit is_read, real offset, int n, int count);
     event_beats_t beats;
     port_beat_t stream [$];
     logic [59:0] got;
@@ -1217,9 +1411,10 @@ module l2t_tb;
     launch_sequence(stream, legal_start(0));
     repeat (30) @(negedge core_clk);
 
-    // command, status, then two reads around the end of the reset
+    // command, status, then two reads around the end of the reset; the request rises 61.5 ring periods
+    // after the frame starts
     wait (tx_frames.size() == 0 && tx_bits == 0);
-    @(negedge ring_clk);
+    ring_phase_start(61.5 * ring_period, phase_target(n, count, 11));
     #0.1;
     if (is_read) tx_frames.push_back(make_frame(0, READ, THRESHOLD, 32'd0));
     else tx_frames.push_back(make_frame(0, WRITE, THRESHOLD, config_threshold ^ 32'h0000_0101));
@@ -1229,14 +1424,19 @@ module l2t_tb;
     tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
     @(negedge ring_clk);
     found_time = $realtime + ring_period / 2.0 + 59.0 * ring_period;
+    note_phase("core reset: request edges", found_time + 2.0 * ring_period);
+    // the release comes up to one core_clk period before 0.2 ring periods ahead of the third frame, with
+    // its lead against core_clk swept over the period
     release_time = found_time + 120.0 * ring_period - 0.2 * ring_period;
+    release_time = time_with_lead(release_time - core_period, phase_target(n, count, 5));
+    note_phase("core reset: releases", release_time);
 
     #(found_time + offset - $realtime);
     core_rst_n = 0;
     reset_prediction();
     expect_rejects = 0;
     #(release_time - $realtime);
-    core_rst_n = 1;
+    release_core_reset();
 
     first_event_after_reset();
 
@@ -1290,7 +1490,8 @@ module l2t_tb;
   int short_resets;
   int short_faults;
 
-  task automatic short_reset_case(bit control, real width, real offset);
+  // n of count: even cases sweep the release's phase against core_clk, odd ones the request's
+  task automatic short_reset_case(bit control, real width, real offset, int n, int count);
     logic [59:0] got;
     logic [3:0] code, state;
     logic [31:0] old_value, new_value, value;
@@ -1304,21 +1505,24 @@ module l2t_tb;
     old_value = control ? 32'd1 : config_threshold;
     new_value = control ? 32'd0 : config_threshold ^ 32'h0000_0101;
 
-    // the request rises two ring edges after the frame is found
+    // the request rises two ring edges after the frame is found, 61.5 ring periods after the frame starts
     wait (tx_frames.size() == 0 && tx_bits == 0 && ring_requests.size() == 0);
-    @(negedge ring_clk);
+    if (n % 2 == 0) ring_phase_start(61.5 * ring_period + offset + width, phase_target(n / 2, (count + 1) / 2, 7));
+    else ring_phase_start(61.5 * ring_period, phase_target(n / 2, count / 2, 7));
     #0.1;
     tx_frames.push_back(make_frame(0, WRITE, address, new_value));
     tx_frames.push_back(make_frame(0, QUERY, 16'd0, 32'd0));
     @(negedge ring_clk);
     request_time = $realtime + ring_period / 2.0 + 61.0 * ring_period;
+    note_phase("short resets: request edges", request_time);
+    note_phase("short resets: releases", request_time + offset + width);
 
     #(request_time + offset - $realtime);
     core_rst_n = 0;
     reset_prediction();
     expect_rejects = 0;
     #(width);
-    core_rst_n = 1;
+    release_core_reset();
 
     pop_reply(got);
     code = got[51:48];
@@ -1345,7 +1549,7 @@ module l2t_tb;
       verdict = $sformatf("reply %h state %0d", code, state);
     end
     short_resets++;
-    $display("short core reset %.1f ns at %.1f ns, ring_clk %.0f ns, write of %s: %s, %s %s",
+    $display("short core reset %.1f ns at %.1f ns, ring_clk %.2f ns, write of %s: %s, %s %s",
              width, offset, ring_period, name, verdict, name,
              (value === new_value) ? "written" : (value === old_value) ? "kept" : $sformatf("%h", value));
     if (!consistent) begin
@@ -1364,13 +1568,22 @@ module l2t_tb;
   task automatic short_core_resets();
     real offsets [4] = '{-1.1, -0.6, -0.1, 0.3};
     real widths [3];
-    real saved_period;
+    real saved_period, speed_period;
+    int count, n;
 
     short_resets = 0;
     short_faults = 0;
     wait_records();
     reg_write(CONTROL, 32'd1);
     saved_period = ring_period;
+    count = 0;
+    for (int speed = 0; speed < 2; speed++) begin
+      speed_period = (speed == 1) ? 50.0 : ring_period;
+      widths = '{8.0, 0.6 * speed_period, 2.0 * speed_period};
+      foreach (widths[w])
+        if (widths[w] >= core_period) count += 2 * $size(offsets);
+    end
+    n = 0;
     for (int speed = 0; speed < 2; speed++) begin
       if (speed == 1) begin
         wait (tx_frames.size() == 0 && tx_bits == 0 && ring_requests.size() == 0);
@@ -1382,8 +1595,10 @@ module l2t_tb;
       foreach (widths[w]) begin
         if (widths[w] < core_period) continue;
         foreach (offsets[o])
-          for (int control = 0; control < 2; control++)
-            short_reset_case(1'(control), widths[w], offsets[o] * ring_period);
+          for (int control = 0; control < 2; control++) begin
+            short_reset_case(1'(control), widths[w], offsets[o] * ring_period, n, count);
+            n++;
+          end
       end
     end
     repeat (2) @(negedge ring_clk);
@@ -1401,14 +1616,20 @@ module l2t_tb;
     failed_writes = 0;
     failed_reads = 0;
     done_reads = 0;
+    first_at_edge2 = 0;
+    first_at_edge3 = 0;
+    expect_phases("core reset: releases");
+    expect_phases("core reset: request edges");
+    expect_phases("short resets: releases");
+    expect_phases("short resets: request edges");
 
     for (int n = 0; n < 2; n++) begin
       stim.make_typical(beats, 5);
       send_event(beats);
     end
     for (int step = 0; step < 14; step++) begin
-      core_reset_case(0, (0.3 + 1.1 * step) * ring_period);
-      core_reset_case(1, (0.3 + 1.1 * step) * ring_period + 0.37 * core_period);
+      core_reset_case(0, (0.3 + 1.1 * step) * ring_period, 2 * step, 28);
+      core_reset_case(1, (0.3 + 1.1 * step) * ring_period + 0.37 * core_period, 2 * step + 1, 28);
     end
     $display("core resets: %0d writes failed, %0d reads failed, %0d reads done first",
              failed_writes, failed_reads, done_reads);
@@ -1429,36 +1650,46 @@ module l2t_tb;
     repeat (4) @(negedge ring_clk);
     #2.1;
     @(negedge core_clk);
-    core_rst_n = 1;
+    release_core_reset();
     first_event_after_reset();
     wait_records();
     check_counters("core reset during a record");
+    $display("first events after a core reset: %0d sent at edge 2, %0d at edge 3 (release less than %.1f ns before edge 0)",
+             first_at_edge2, first_at_edge3, RELEASE_WINDOW_NS);
+    if (first_at_edge3 == 0) fail("no core reset was released inside the 2.0 ns window");
   endtask
 
-  // ring reset with frames in the window and events running
-  task automatic run_ring_reset();
+  // ring reset with frames in the window and events running: a read taken just before the reset, a stop
+  // write cut short by it; the cases sweep the phase of the read's request edge against core_clk, and with
+  // it that of the release, which follows the request by 3.5 ring periods and 0.1 ns
+  bit keep_events;
+  int feeder_runs;
+
+  task automatic event_feeder();
     event_beats_t beats;
     port_beat_t stream [$];
-    logic [31:0] value;
+    while (keep_events) begin
+      stim.make_typical(beats, 5);
+      stream = {};
+      append_event(stream, beats, 0);
+      for (int idle = 0; idle < period_p - BEATS + 20; idle++) stream.push_back('{0, 0, 0, 64'd0});
+      drive_sequence(stream, cycle + 4);
+    end
+    feeder_runs--;
+  endtask
+
+  task automatic ring_reset_case(int n, int count);
     logic [59:0] got;
     realtime found_time;
 
-    for (int n = 0; n < 6; n++) begin
-      stim.make_typical(beats, 5);
-      append_event(stream, beats, 0);
-      for (int idle = 0; idle < period_p - BEATS + 20; idle++) stream.push_back('{0, 0, 0, 64'd0});
-    end
-    launch_sequence(stream, cycle + 4);
-    repeat (700) @(negedge core_clk);
-
-    // a read taken just before the reset, a stop write cut short by it
-    wait (tx_frames.size() == 0 && tx_bits == 0);
-    @(negedge ring_clk);
+    wait (tx_frames.size() == 0 && tx_bits == 0 && ring_requests.size() == 0);
+    ring_phase_start(61.5 * ring_period, phase_target(n, count, 7));
     #0.1;
     tx_frames.push_back(make_frame(0, READ, ID, 32'd0));
     tx_frames.push_back(make_frame(0, WRITE, CONTROL, 32'd1));
     @(negedge ring_clk);
     found_time = $realtime + ring_period / 2.0 + 59.0 * ring_period;
+    note_phase("ring reset: request edges", found_time + 2.0 * ring_period);
     #(found_time + 2.6 * ring_period - $realtime);
     ring_rst_n = 0;
     tx_frames.delete();
@@ -1468,6 +1699,7 @@ module l2t_tb;
     repeat (3) @(negedge ring_clk);
     if (ring_out !== 1'b0) fail("ring_out not 0 during the ring reset");
     #0.1 ring_rst_n = 1;
+    note_phase("ring reset: releases", $realtime);
 
     // first frame bit sampled at edge 2
     @(negedge ring_clk);
@@ -1479,6 +1711,24 @@ module l2t_tb;
     reg_check(CONTROL, 32'd0, "CONTROL after ring reset");
     reg_check(THRESHOLD, config_threshold, "THRESHOLD after ring reset");
     reg_check(STATUS, 32'd1, "STATUS while running");
+  endtask
+
+  task automatic run_ring_reset();
+    int count;
+    expect_phases("ring reset: releases");
+    expect_phases("ring reset: request edges");
+    // enough cases for steps of 0.4 ns or less over the period
+    count = int'($ceil(core_period / 0.4));
+
+    keep_events = 1;
+    feeder_runs = 1;
+    fork
+      event_feeder();
+    join_none
+    repeat (700) @(negedge core_clk);
+    for (int n = 0; n < count; n++) ring_reset_case(n, count);
+    keep_events = 0;
+    while (feeder_runs > 0) @(negedge core_clk);
     wait_records();
     expect_rejects = 0;
     check_counters("ring reset");
@@ -2200,6 +2450,7 @@ module l2t_tb;
 
   function automatic void finish_run();
     if (first_latency < 0) fail("no record was checked");
+    report_phases();
     $display("events accepted %0d, records checked against the model %0d, ring frames %0d",
              events_checked, records_checked, ring_frames);
     if (errors == 0) $display("BENCH PASS");
