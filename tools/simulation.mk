@@ -9,3 +9,6 @@ SIMULATE_NETLIST = timeout $(SIM_TIMEOUT) $(POPPY) sim --top tb --seed $(SIM_SEE
 # netlists with the delays and timing checks of an SDF file, see simulate_sdf.sh
 SIMULATE_SDF = env SIM_TIMEOUT=$(SIM_TIMEOUT) SIM_SEED=$(SIM_SEED) TOOL_THREADS=$(TOOL_THREADS) POPPY=$(POPPY) \
   sh tools/simulate_sdf.sh
+# the testbench l2t_tb on the RTL, four-state, for the project's checks of the bench itself
+SIMULATE_BENCH = timeout $(SIM_TIMEOUT) $(POPPY) sim --top l2t_tb --seed $(SIM_SEED) --threads $(TOOL_THREADS) \
+  --timescale 1ns/1ps -f
