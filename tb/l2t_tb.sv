@@ -1042,6 +1042,27 @@ module l2t_tb;
     stim.make_typical(beats, 2);
     send_event(beats);
 
+    // hidden activations clipped at 255 and the score clipped at its top and at its bottom: activation
+    // shift 0, and every output weight +24, then -24
+    for (int sign = 0; sign < 2; sign++) begin
+      logic [15:0] addresses [$];
+      logic [31:0] data [$];
+      wait_records();
+      reg_write(CONTROL, 32'd1);
+      for (int w = 32; w < 48; w++) begin
+        model.bias_sram[w] = sign ? 32'he8e8_e8e8 : 32'h1818_1818;
+        addresses.push_back(16'h1400 + 16'(w));
+        data.push_back(model.bias_sram[w]);
+      end
+      bulk_write(addresses, data);
+      configure(config_threshold, config_window, config_seed_order, {25'd0, 3'(stim.random_range(0, 7)), 4'd0});
+      reg_write(CONTROL, 32'd0);
+      for (int n = 0; n < 2; n++) begin
+        stim.make_typical(beats, stim.random_range(2, 10));
+        send_event(beats);
+      end
+    end
+
     wait_records();
     check_counters("events");
   endtask
