@@ -6,7 +6,7 @@ import re
 import sys
 
 RING_DOMAIN = ("u_ring_node.", "u_ring_reset_sync.")
-ASYNC_SYNCHRONIZER = re.compile(r"^u_(core|config|ring)_reset_sync\.stage[12]\$")
+ASYNC_SYNCHRONIZER = re.compile(r"^u_(core|valid|config|ring)_reset_sync\.stage[12]\$")
 DATA_SYNCHRONIZER = re.compile(r"\.u_sync_\w+\.meta\$")
 # the enable of this gate has no flip-flop with an asynchronous reset in its fan-in
 CONFIG_CLOCK_GATE = "u_config_regs.u_cg_config."
@@ -59,15 +59,24 @@ def main():
     # the cases that this check is for
     if test == "core_reset":
         short = [line for line in lines if line.startswith("short core reset ")]
-        for ring in ("10", "50"):
-            if not any(f"ring_clk {ring} ns" in line for line in short):
-                faults.append(f"no short core reset at ring_clk {ring} ns")
+        rings = [float(m.group(1)) for m in (re.search(r"ring_clk ([0-9.]+) ns", line) for line in short) if m]
+        if not any(ring < 20.0 for ring in rings):
+            faults.append("no short core reset at the bench's fast ring_clk")
+        if not any(abs(ring - 50.0) <= 0.5 for ring in rings):
+            faults.append("no short core reset at ring_clk 50 ns")
         summary = [line for line in lines if line.startswith("short core resets: ")]
-        if not summary or not re.match(r"short core resets: 40 cases, 0 with", summary[0]):
-            faults.append("short core resets: not 40 cases without a disagreement")
+        match = re.match(r"short core resets: (\d+) cases, 0 with", summary[0]) if summary else None
+        if not match or int(match.group(1)) < 40 or int(match.group(1)) != len(short):
+            faults.append("short core resets: not 40 or more cases without a disagreement")
         if not any(line.startswith("core resets: ") for line in lines):
             faults.append("no summary of the core resets with a pending command")
+        if not any(line.startswith("first events after a core reset: ") for line in lines):
+            faults.append("no summary of the first events after the core resets")
         notes.append(f"{len(short)} short core resets")
+    phases = [line for line in lines if line.startswith("phase coverage: ")]
+    if test in ("core_reset", "ring_reset") and not phases:
+        faults.append("no phase coverage lines")
+    notes.append(f"{len(phases)} phase coverage lines")
 
     # how long before a clock edge a reset must end for that edge to count
     margins = {}
