@@ -631,6 +631,20 @@ test-reset-sim: design.json tests/reset/reset_tb.sv
 	  sh scripts/reset_sim.sh $(RESET_SIM_DIR)/valid_no_reset $(RESET_SIM_DIR)/valid_no_reset/record_tx.sv
 	grep "both resets: rec_valid is unknown" $(RESET_SIM_DIR)/valid_no_reset/sim.log
 
+# the bench's own checks of its phase sweeps must fail when every case of a sweep has the same phase against
+# core_clk (+fixed_phase): the steps between covered phases, and the releases inside the 2.0 ns window
+BENCH_SIM_DIR ?= $(BUILD)/bench_sim
+BENCH_FILES := model/l2t_model_pkg.sv tb/l2t_stimulus_pkg.sv tb/l2t_tb.sv
+
+.PHONY: test-phase-coverage
+
+test-phase-coverage: design.json scripts/bench_sim.sh $(BENCH_FILES)
+	! SIMULATE="$(SIMULATE_BENCH)" PYTHON_EXE=$(SIM_PYTHON) sh scripts/bench_sim.sh $(BENCH_SIM_DIR)/fixed_phase \
+	  +test=core_reset +period_ns=$(GRADE_PERIOD_133) +fixed_phase
+	grep "^BENCH FAIL: phase coverage: core reset: releases: a step of 7.500 ns" $(BENCH_SIM_DIR)/fixed_phase/sim.log
+	grep "^BENCH FAIL: phase coverage: short resets: request edges: a step of" $(BENCH_SIM_DIR)/fixed_phase/sim.log
+	grep "^BENCH FAIL: no core reset was released inside the 2.0 ns window" $(BENCH_SIM_DIR)/fixed_phase/sim.log
+
 # mutants that survive the bench, proved equal to the RTL from reset
 MUTANT_DIR ?= $(BUILD)/mutant_proof
 MUTANT_PATCHES := tests/mutants/event_timer_bit4.patch
@@ -681,7 +695,8 @@ reset-sdf-sim: $(FINAL_NETLIST) $(SDF_DIR)/$(TOP)_$(CORNER).sdf tests/sdf/port_t
 	$(call reset_sdf_sim,$(FINAL_NETLIST),$(SDF_DIR)/$(TOP)_$(CORNER).sdf,$(RESET_SDF_DIR)$(GRADE_SUFFIX_$(GRADE))/$(CORNER),$(RESET_SDF_TESTS))
 
 # the check must fail when the bridge's acknowledge reaches the ring 100 ns late, so that a write done
-# just before a short core reset is reported as failed, and on a run judged at the other grade's period
+# just before a short core reset is reported as failed, on a run judged at the other grade's period, and on
+# a log without the bench's phase coverage and first-event summaries
 OTHER_PERIOD := $(if $(filter 150,$(GRADE)),$(GRADE_PERIOD_133),$(GRADE_PERIOD_150))
 
 test-reset-sdf-sim: $(FINAL_NETLIST) $(SDF_DIR)/$(TOP)_$(CORNER).sdf tests/sdf/port_timing.sv
@@ -693,3 +708,10 @@ test-reset-sdf-sim: $(FINAL_NETLIST) $(SDF_DIR)/$(TOP)_$(CORNER).sdf tests/sdf/p
 	  $(RESET_SDF_DIR)/late_ack/core_reset/checks.tsv $(SDF_DIR)/$(TOP)_$(CORNER).port_timing core_reset $(CORNER) 0 \
 	  $(OTHER_PERIOD) > $(RESET_SDF_DIR)/late_ack/other_period.txt
 	grep "the bench ran core_clk at [0-9.]* ns, not $(OTHER_PERIOD) ns" $(RESET_SDF_DIR)/late_ack/other_period.txt
+	grep -v "^phase coverage: \|^first events after a core reset: " $(RESET_SDF_DIR)/late_ack/core_reset/sim.log \
+	  > $(RESET_SDF_DIR)/late_ack/no_phases.log
+	! $(SIM_PYTHON) scripts/reset_sdf_check.py $(RESET_SDF_DIR)/late_ack/no_phases.log \
+	  $(RESET_SDF_DIR)/late_ack/core_reset/checks.tsv $(SDF_DIR)/$(TOP)_$(CORNER).port_timing core_reset $(CORNER) 0 \
+	  $(GRADE_PERIOD_$(GRADE)) > $(RESET_SDF_DIR)/late_ack/no_phases.txt
+	grep "no phase coverage lines" $(RESET_SDF_DIR)/late_ack/no_phases.txt
+	grep "no summary of the first events after the core resets" $(RESET_SDF_DIR)/late_ack/no_phases.txt
