@@ -151,3 +151,11 @@ One row for each run that decided something. Slacks are in ns at the slow corner
      - 1 track
      - 0
      - 1.124 mm2 cells, 51.87%
+   * - revised testbench, commit 0d16cdc, release 1.1 layout (testbench-grades)
+     - whole sign-off of both grades: 133 MHz PASS, 150 MHz PASS; own checks all passed
+     - +1.183 at 7.5 ns, +0.349 at 6.666 ns
+     - 0
+     - +0.057 (fast)
+     - 1 track
+     - 0
+     - 1.124 mm2 cells, 51.87%
