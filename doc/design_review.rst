@@ -9,6 +9,8 @@ Findings R18 to R24 come from a third review, of the plan as changed for the fix
 
 Findings S1 to S3 come from a reading of the plan's section on the faster speed grade, which looked for what breaks when the clock is raised while everything else stays. The ports, the crossings, the fall of ``rec_valid``, hold, the drop and the latency in cycles were found to hold at 6.666 ns. All three were fixed in the flow and the sign-off configurations.
 
+Findings T1 to T3 come from a reading of the testbench against the interface document after release 1.1, which looked for what the testbench assumed about the core clock's period and its phase against the ring clock. They were faults of the testbench, not of the slice, and were fixed in the testbench; no crossing fault of the slice showed (run record testbench-grades).
+
 Most covering tests are runs of the top-level testbench, named by their plusargs in ``design.json``. A test that does not exist yet is marked planned and counts as failing until it has run. "Passes" means that the test passed in the sign-off bench check of the commit that added the testbench.
 
 .. list-table::
@@ -31,7 +33,7 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
      - A core reset with a ring write pending. The ring kept its request high and the core executed the write two cycles after its reset ended. A read with its acknowledge in flight returned the cleared holding register as good data.
      - serious
      - Every core reset raises a notice in the bridge that the ring must answer before the core takes a command again. The ring refuses core commands meanwhile, ends a pending one as failed and lowers its request. The bridge's acknowledge outlives the reset, so a write that took effect is reported done (R16), and the data of the crossing is not reset.
-     - ``+test=core_reset``: 28 core resets swept across the ring handshake (write pending, read acknowledge in flight), each followed by an event beat and a ring frame in the first cycle accepted after the reset
+     - ``+test=core_reset``: 28 core resets swept across the ring handshake (write pending, read acknowledge in flight), each followed by an event beat at the first edge that the sender's rule allows (edge 2, or edge 3 after a release inside the 2.0 ns window, T2) and a ring frame in the first cycle accepted after the reset
      - passes
    * - R3
      - A last EM seed claims hadronic entry 3 and the next seed, hadronic, waits on that claim. Find-first and read, window compare, a 32-way maximum and the update add up to 17.3 ns with clock to output, setup, uncertainty and OCV, against 15.0 ns for two cycles.
@@ -115,7 +117,7 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
      - A write that clears ``stop`` is pending when a core reset of 100 ns arrives with a 50 ns ring clock. The core left reset while the ring's request was still high, executed the write, and the ring reported it failed, so processing ran while the master believed the slice stopped.
      - serious
      - Every core reset leaves a mark in the bridge that raises a notice to the ring; the bridge takes no command until the ring has failed its pending command, dropped the request and answered. The bridge's acknowledge outlives the reset and rises in the cycle in which a write takes effect, so failed always means no effect. The three-ring-period rule for the core reset was dropped (interface document, section Resets).
-     - ``+test=core_reset``: 40 short core resets of 8 to 100 ns at ring clocks of 10 and 50 ns, at four offsets around the request, writing ``THRESHOLD`` and ``CONTROL``, each outcome checked against the register; 16 failed on the earlier RTL
+     - ``+test=core_reset``: 40 short core resets of 8 to 100 ns at ring clocks of 10.27 ns (10 ns before T3) and 50 ns, at four offsets around the request, writing ``THRESHOLD`` and ``CONTROL``, each outcome checked against the register; 16 failed on the earlier RTL
      - passes
    * - R17
      - An event with one object at theta 10 and phi 20. If empty places took the relative-angle step like valid objects, each would load theta -10 and phi 12, and fourteen network inputs would depend on where the leading object lies.
@@ -183,3 +185,21 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
      - Trials to global route came first, with a cell-area budget on setup repair (51.3% to the tree, 51.9% at global route). The output registers that the plan moves stay in two rows at their SRAMs' pins, and the match unit was not fenced.
      - thirteen trials to global route (run closure-150)
      - passes: 51.87%, 1 track over on 1 gcell edge
+   * - T1
+     - The framing run's handshake sweep put the second command 60 to 99 ring cycles of 1.0 ns after the first, a window that holds the handshake's end only for a core clock near 7.5 ns. From 7.35 ns down no command was refused, so the run failed its own premise at 6.666 ns, and at 7.5 ns it tested the busy reply only because the window happened to fit.
+     - serious
+     - The sweep's ring clock is the core period divided by 10.27, and the gaps run up to the specification's bound on a pending command (4 ring cycles and 12 core cycles), so the window holds the handshake's end at any period; the writes near the halt are placed by time, not by a cycle count that assumed 7.5 ns.
+     - ``+test=framing`` at 6.0, 6.666, 7.5 and 8.0 ns (run record testbench-grades)
+     - passes: 11 refused and 54 taken at each period
+   * - T2
+     - The core reset tests released ``core_rst_n`` on a schedule of the ring clock and always sent the first event at edge 2, also after releases less than 2.0 ns before edge 0, where the interface document (section Resets) lets the slice take edge 2 or 3 and has the sender start at edge 3. The reset test with SDF delays therefore failed at 6.666 ns.
+     - serious
+     - The first event after a core reset is sent by the sender's rule (edge 2 after a lead of 2.0 ns or more, else edge 3), and the core reset run fails unless some release falls inside the window.
+     - ``+test=core_reset`` at both grades, and ``make reset-sdf-sim`` at both grades and both corners (run record testbench-grades)
+     - passes: 7 first events at edge 3 at 7.5 ns and 8 at 6.666 ns; the reset tests with SDF delays pass at both grades and both corners
+   * - T3
+     - At 7.5 ns the core clock and the bench's 10 ns ring clock repeat every 30 ns, so the asynchronous cases ran at a few fixed phases, and the 133 MHz reset tests passed because no release happened to fall inside the 2.0 ns window.
+     - serious
+     - The bench's ring clock is 10.27 ns, which shares no short common multiple with either grade's period, and the core reset, short reset, ring reset, handshake and near-halt cases sweep the lead of their releases and request edges over the whole core period; each run prints the leads covered and fails on a step over 0.5 ns. ``make test-phase-coverage`` requires that failure when every case has one phase.
+     - ``+test=core_reset``, ``+test=ring_reset`` and ``+test=framing`` at both grades; ``make test-phase-coverage`` (run record testbench-grades)
+     - passes: largest steps 0.10 to 0.40 ns at both grades

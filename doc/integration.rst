@@ -11,7 +11,7 @@ The slice is a rectangle of 2393.28 x 1198.26 um (2,867,772 um2), its long side 
 Speed grades
 ------------
 
-The slice comes in two speed grades, 133 MHz (``core_clk`` at 7.5 ns) and 150 MHz (6.666 ns), which are the same layout and the same views. The chip picks a grade by the period at which it clocks ``core_clk`` and by the chip SDC files that it reads. Everything else is the same in both grades: the port budgets in ns, the ring at 50 ns, scan shift at 40 ns, the reset rules, and the latency and event spacing in cycles (section Latency and event spacing), which are shorter in time at 150 MHz. Release 1.1 signs off the 133 MHz grade (SIGNOFF PASS, also with ``--release``). The 150 MHz grade meets its timing, layout, power and drop targets on the same layout, but its sign-off stays open on the locked testbench's framing run, listed in ``tb/pending``, and it is not released (run record release-1.1). A chip that clocks the slice at 6.666 ns uses a grade that is not signed off.
+The slice comes in two speed grades, 133 MHz (``core_clk`` at 7.5 ns) and 150 MHz (6.666 ns), which are the same layout and the same views. The chip picks a grade by the period at which it clocks ``core_clk`` and by the chip SDC files that it reads. Everything else is the same in both grades: the port budgets in ns, the ring at 50 ns, scan shift at 40 ns, the reset rules, and the latency and event spacing in cycles (section Latency and event spacing), which are shorter in time at 150 MHz. Release 1.1 signs off the 133 MHz grade (SIGNOFF PASS, also with ``--release``). The 150 MHz grade meets its timing, layout, power and drop targets on the same layout, but in release 1.1 its sign-off stayed open on the testbench's framing run, and it is not released (run record release-1.1). With the revised testbench, both grades end in SIGNOFF PASS on the same layout and RTL (run record testbench-grades), but the 150 MHz grade becomes a release only with release 1.2, once that testbench is locked. Until then a chip that clocks the slice at 6.666 ns uses a grade that is not released.
 
 Views
 -----
