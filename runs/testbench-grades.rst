@@ -72,7 +72,7 @@ Every changed part of ``tb/l2t_tb.sv`` against commit d94cc0b (``git diff d94cc0
 T1: the handshake sweep at four periods
 ---------------------------------------
 
-The framing run with the sign-off's bench build (Verilator), ``+test=framing +period_ns=P``:
+The framing run, ``+test=framing +period_ns=P``, built with the sign-off's Verilator command for the bench (without its probe module), on the testbench of commit f49dac3; at 7.5 and 6.666 ns the whole runs below gave the same counts:
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +104,7 @@ The framing run with the sign-off's bench build (Verilator), ``+test=framing +pe
      - 54
      - BENCH PASS
 
-Since the sweep's ring clock follows the core period, the refused and taken counts are the same at every period, 11 and 54 of the 65 cases. All nine bench runs also passed at 6.0 and at 8.0 ns.
+Since the sweep's ring clock follows the core period, the refused and taken counts are the same at every period, 11 and 54 of the 65 cases. All nine bench runs also passed at 6.0 and at 8.0 ns with that build.
 
 T2 and T3: phases covered
 -------------------------
