@@ -152,7 +152,7 @@ One row for each run that decided something. Slacks are in ns at the slow corner
      - 0
      - 1.124 mm2 cells, 51.87%
    * - revised testbench, commit 0d16cdc, release 1.1 layout (testbench-grades)
-     - whole sign-off of both grades: 133 MHz PASS, 150 MHz PASS; own checks all passed
+     - whole sign-off of both grades: 133 MHz PASS, 150 MHz PASS; own checks all passed; release runs (commit c986cc9) PASS at both grades
      - +1.183 at 7.5 ns, +0.349 at 6.666 ns
      - 0
      - +0.057 (fast)

@@ -270,7 +270,7 @@ Whole sign-off on the release 1.1 layout
      - 11.5 min
      - 15 of 15 steps passed
 
-The 19 recorded figures of each grade did not move: ``--record`` wrote ``runs/signoff.csv`` unchanged (setup +1.183 ns at 7.5 ns and +0.349 ns at 6.666 ns, hold +0.057 ns, power 8.235 and 9.216 mW, 54,505 cells). No ``--release`` run was made, since the revised testbench is not locked yet and no release is made here.
+The 19 recorded figures of each grade did not move: ``--record`` wrote ``runs/signoff.csv`` unchanged (setup +1.183 ns at 7.5 ns and +0.349 ns at 6.666 ns, hold +0.057 ns, power 8.235 and 9.216 mW, 54,505 cells). After it, ``signoff run ... --release`` of both grades on commit c986cc9 (the same testbench, RTL and layout; only documents changed since 0d16cdc) ended in SIGNOFF PASS at both grades, 30 checks each, with the record check comparing 21 of 21 items (33 min each, side by side; their DRC ran the 590 rules of a release run at this size, 0 markers). These runs tested the release bars ahead of release 1.2; they do not make a release, since the revised testbench is not locked yet.
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +304,16 @@ The 19 recorded figures of each grade did not move: ``--record`` wrote ``runs/si
      - 
      - 34.5 s
      - 36.2 s
+
+``signoff run signoff/l2t_slice_150.toml --release``::
+
+    PASS  bench        13 of 13 items passed, 195 s
+    PASS  coverage     3 of 3 items passed, 332 s
+    PASS  gatesim      18 of 18 items passed, 1026 s
+    PASS  mutants      2 of 2 items passed, 1551 s
+    PASS  drc          3 of 3 items passed, 1985 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS l2t_slice_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Excerpts, ``build/signoff/l2t_slice_150.log``::
 
@@ -349,7 +359,7 @@ At 7.5 ns the reset tests with delays now release the core reset inside the sync
 Not done, and weaknesses
 ------------------------
 
-- The revised testbench is not locked, and release 1.2 has not been run: release 1.1 stays the release. No ``--release`` run was made on this commit.
+- The revised testbench is not locked, and release 1.2 has not been made: release 1.1 stays the release. The ``--release`` runs above ran on the unlocked testbench, and like every release run they left the kit's extra DRC rules out (the whole runs ran them).
 - The phase of the ring clock is set by stretching one low phase of ``ring_clk`` between cases. The handshake sweep runs the ring clock at about a tenth of the core period, far faster than the slice's 50 ns ring, as release 1.1's sweep did at 1.0 ns, because at 50 ns no second command can come while a handshake is open.
 - The phase check covers the leads of the releases and request edges (the found edge in the handshake sweep). The other ring edges of a case follow at fixed ring periods and drift over the core period through the 10.27 ns ring clock; that is not checked.
 - A ring reset's release follows its request edge by a fixed 3.5 ring periods and 0.1 ns, so those two sweeps are not independent.
