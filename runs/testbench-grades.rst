@@ -200,7 +200,7 @@ Mutants
      - the same 54, every verdict the same
      - the same 54, every verdict the same
 
-Every mutant that release 1.1's testbench killed is killed by the revised one, at both grades, and the one survivor is the same (``event_timer.sv:26``, bit 4, argued equivalent and proved so by ``make prove-mutant``, run mutant-proof). No verdict moved. The run named as the one that caught a mutant moved for 30 mutants at 133 MHz (28 from ring_reset to workload, 2 from events to workload) and for 31 at 150 MHz (the same 30, and one from events to events with seed 2). The mutant check names one run for each caught mutant. Why the named run changed was not examined beyond this: the ring reset run now takes longer than the workload run (2.0 s against 1.8 s in one sequential run at 7.5 ns), where it took less before.
+Every mutant that release 1.1's testbench killed is killed by the revised one, at both grades, and the one survivor is the same (``event_timer.sv:26``, bit 4, argued equivalent and proved so by ``make prove-mutant``, run mutant-proof). No verdict moved, in these runs or in the whole runs below. The run named as the one that caught a mutant moved for 30 mutants at 133 MHz in these runs (28 from ring_reset to workload, 2 from events to workload) and for 31 at 150 MHz. In the whole runs of the same testbench it moved for 31 at each grade, numbers 0 2 3 5 8 9 10 12 13 17 18 19 20 23 27 28 33 90 92 93 94 95 97 98 100 101 102 104 106 107 109 at 133 MHz (28 of them from ring_reset to events) and 2 3 5 7 9 10 12 17 18 19 20 23 27 28 33 90 91 92 93 94 95 97 98 100 101 102 103 104 106 107 109 at 150 MHz (28 from ring_reset to workload). Since two runs of the same commit named different runs for the same mutants, the named run follows which of the runs, side by side, failed first; it says nothing about which runs catch a mutant, and that was not recorded.
 
 Coverage
 --------
