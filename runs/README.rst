@@ -159,3 +159,11 @@ One row for each run that decided something. Slacks are in ns at the slow corner
      - 1 track
      - 0
      - 1.124 mm2 cells, 51.87%
+   * - release 1.2, commit 80729a9, clean checkout (release-1.2)
+     - sign-off and release run of both grades: 133 MHz PASS, 150 MHz PASS; own checks all passed
+     - +1.183 at 7.5 ns, +0.349 at 6.666 ns
+     - 0
+     - +0.057 (fast)
+     - 1 track
+     - 0
+     - 1.124 mm2 cells, 51.87%
