@@ -189,17 +189,17 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
      - The framing run's handshake sweep put the second command 60 to 99 ring cycles of 1.0 ns after the first, a window that holds the handshake's end only for a core clock near 7.5 ns. From 7.35 ns down no command was refused, so the run failed its own premise at 6.666 ns, and at 7.5 ns it tested the busy reply only because the window happened to fit.
      - serious
      - The sweep's ring clock is the core period divided by 10.27, and the gaps run up to the specification's bound on a pending command (4 ring cycles and 12 core cycles), so the window holds the handshake's end at any period; the writes near the halt are placed by time, not by a cycle count that assumed 7.5 ns.
-     - ``+test=framing`` at 6.0, 6.666, 7.5 and 8.0 ns (run record testbench-grades)
+     - ``+test=framing`` at 6.0, 6.666, 7.5 and 8.0 ns (run record testbench-grades), and at both grades in the whole and release runs of release 1.2 (run record release-1.2)
      - passes: 11 refused and 54 taken at each period
    * - T2
      - The core reset tests released ``core_rst_n`` on a schedule of the ring clock and always sent the first event at edge 2, also after releases less than 2.0 ns before edge 0, where the interface document (section Resets) lets the slice take edge 2 or 3 and has the sender start at edge 3. The reset test with SDF delays therefore failed at 6.666 ns.
      - serious
      - The first event after a core reset is sent by the sender's rule (edge 2 after a lead of 2.0 ns or more, else edge 3), and the core reset run fails unless some release falls inside the window.
-     - ``+test=core_reset`` at both grades, and ``make reset-sdf-sim`` at both grades and both corners (run record testbench-grades)
+     - ``+test=core_reset`` at both grades, and ``make reset-sdf-sim`` at both grades and both corners (run records testbench-grades and release-1.2)
      - passes: 7 first events at edge 3 at 7.5 ns and 8 at 6.666 ns; the reset tests with SDF delays pass at both grades and both corners
    * - T3
      - At 7.5 ns the core clock and the bench's 10 ns ring clock repeat every 30 ns, so the asynchronous cases ran at a few fixed phases, and the 133 MHz reset tests passed because no release happened to fall inside the 2.0 ns window.
      - serious
      - The bench's ring clock is 10.27 ns, which shares no short common multiple with either grade's period, and the core reset, short reset, ring reset, handshake and near-halt cases sweep the lead of their releases and request edges over the whole core period; each run prints the leads covered and fails on a step over 0.5 ns. ``make test-phase-coverage`` requires that failure when every case has one phase.
-     - ``+test=core_reset``, ``+test=ring_reset`` and ``+test=framing`` at both grades; ``make test-phase-coverage`` (run record testbench-grades)
+     - ``+test=core_reset``, ``+test=ring_reset`` and ``+test=framing`` at both grades; ``make test-phase-coverage`` (run records testbench-grades and release-1.2)
      - passes: largest steps 0.10 to 0.40 ns at both grades

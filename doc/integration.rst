@@ -11,7 +11,55 @@ The slice is a rectangle of 2393.28 x 1198.26 um (2,867,772 um2), its long side 
 Speed grades
 ------------
 
-The slice comes in two speed grades, 133 MHz (``core_clk`` at 7.5 ns) and 150 MHz (6.666 ns), which are the same layout and the same views. The chip picks a grade by the period at which it clocks ``core_clk`` and by the chip SDC files that it reads. Everything else is the same in both grades: the port budgets in ns, the ring at 50 ns, scan shift at 40 ns, the reset rules, and the latency and event spacing in cycles (section Latency and event spacing), which are shorter in time at 150 MHz. Release 1.1 signs off the 133 MHz grade (SIGNOFF PASS, also with ``--release``). The 150 MHz grade meets its timing, layout, power and drop targets on the same layout, but in release 1.1 its sign-off stayed open on the testbench's framing run, and it is not released (run record release-1.1). With the revised testbench, both grades end in SIGNOFF PASS on the same layout and RTL (run record testbench-grades), but the 150 MHz grade becomes a release only with release 1.2, once that testbench is locked. Until then a chip that clocks the slice at 6.666 ns uses a grade that is not released.
+The slice comes in two speed grades, 133 MHz (``core_clk`` at 7.5 ns) and 150 MHz (6.666 ns), which are the same layout and the same views. The chip picks a grade by the period at which it clocks ``core_clk`` and by the chip SDC files that it reads. Release 1.2 signs off both grades on the GDS of release 1.1 (SIGNOFF PASS for each, also with ``--release``, run record release-1.2), so the chip team may order either. Release 1.1 signed off the 133 MHz grade alone.
+
+Each grade is signed off at the kit's corners below and nowhere else. Setup, transitions and capacitances hold at the slow corner, hold at the slow and the fast corner, and power and drop are given at the typical corner. A chip that runs the slice outside 1.08 to 1.32 V or outside -40 to 125 C runs it where neither grade is signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - what the grade asks of the chip, and what it gives
+     - 133 MHz grade
+     - 150 MHz grade
+   * - ``core_clk`` period at the pin
+     - 7.5 ns (a longer period only adds setup margin)
+     - 6.666 ns (the same)
+   * - chip SDC files (``make views``)
+     - ``l2t_slice.func.sdc``, ``l2t_slice.ring.sdc``, ``l2t_slice.shift.sdc``
+     - ``l2t_slice_150.func.sdc``, ``l2t_slice_150.ring.sdc``, ``l2t_slice_150.shift.sdc``
+   * - clock uncertainty kept in the chip SDC
+     - 225 ps setup, 50 ps hold
+     - 225 ps setup, 50 ps hold
+   * - setup, slow corner (1.08 V, 125 C), 5% on-chip variation
+     - +1.183 ns
+     - +0.349 ns
+   * - hold, fast corner (1.32 V, -40 C)
+     - +0.057 ns
+     - +0.057 ns
+   * - ``ev_*`` budget of the chip, from the hit receiver's clock to the slice's pin
+     - 3.0 ns (the slice keeps 4.5 ns)
+     - 3.0 ns (the slice keeps 3.666 ns)
+   * - ``rec_*`` budget of the chip, from the slice's pin to the merger's register, setup included
+     - 3.75 ns at 20 fF (the slice keeps 3.75 ns)
+     - 3.75 ns at 20 fF (the slice keeps 2.916 ns)
+   * - ``ring_clk``, scan shift, reset rules
+     - 50 ns, 40 ns, section Clocks and resets
+     - the same
+   * - latency D and end-marker spacing with N = 4
+     - 8.70 us and 8.16 us (1,160 and 1,088 cycles)
+     - 7.73 us and 7.25 us (the same cycles)
+   * - power on the sustained workload, typical corner
+     - 8.24 mW
+     - 9.22 mW
+   * - current bound for the chip's grid (vectorless, every net at half the clock rate, typical corner)
+     - 192 mW, 160 mA (layout of run fixed-outline)
+     - about 216 mW, 180 mA (the same, scaled by 7.5 / 6.666)
+   * - worst static drop from the TopMetal2 crossings, VDD and VSS
+     - 0.11% and 0.11%
+     - 0.13% and 0.12%
+
+The slacks, power and drop are those of release 1.2's whole sign-off runs (run record release-1.2), which equal release 1.1's on the same layout. The port budgets count from the mean arrival of each clock at the slice's registers, as section Timing at the ports explains; the chip SDC of each grade carries them against the clock pin. The budgets of the chip are the same in ns at both grades, so at 150 MHz the whole shortening of the period falls inside the slice, which the sign-off of that grade covers. The current bounds are the specification's (section Power), from a vectorless estimate on an earlier layout (run fixed-outline), not on the released one; both lie below the 200 mA for which the slice's straps are sized.
 
 Views
 -----
@@ -77,7 +125,7 @@ The chip's SDC files keep the slice's clocks, uncertainty, case analysis and exc
 
 In the abstract, TopMetal1 carries the supply pins and nothing else, and Metal1 to Metal5 are obstructed over the whole outline except around each signal pin, by its layer's spacing. Nothing is drawn on TopVia2 or TopMetal2. The Liberty area is the area of the outline. The pin order file begins with two comment lines (the commit and layout run, then the column names), followed by one line for each of the 160 signal pins with its edge, its position along the edge in um (the centre of the pin), its layer and its name, separated by blanks. The edges follow each other west, north, east and south, and the pins of an edge are listed from south to north or from west to east. The supply pins are in the LEF only.
 
-Every view names the commit and the layout run that it comes from (a comment at its head, or the manifest for the GDS, which holds no comment). ``make check-views`` compares the abstract and the pin order file with the final DEF, checks the Liberty models' arcs and limits and reads every SDC without a warning, and ``make check-view-timing`` compares the port slacks of the Liberty models under a top-level wrapper with those of the routed netlist and its SPEF within 10 ps. In run fixed-outline they agreed within 3 ps at both corners.
+Every view names the commit and the layout run that it comes from (a comment at its head, or the manifest for the GDS, which holds no comment). ``make check-views`` compares the abstract and the pin order file with the final DEF, checks the Liberty models' arcs and limits and reads every SDC without a warning, and ``make check-view-timing`` compares the port slacks of the Liberty models under a top-level wrapper with those of the routed netlist and its SPEF within 10 ps. In run fixed-outline they agreed within 3 ps at both corners, and in run release-1.2 within 3.2 ps at both corners and both grades.
 
 Placement and abutment
 ----------------------
@@ -123,7 +171,7 @@ The chip must deliver ``ring_clk`` to neighbouring slices with a skew smaller th
 Timing at the ports
 -------------------
 
-The budgets are external delays counted from the mean arrival of the clock at the slice's registers, which lies 1.67 ns after the ``core_clk`` pin at the slow corner and 0.74 ns at the fast corner, and 1.33 ns and 0.58 ns after the ``ring_clk`` pin (release 1.1, from the views' arrival tables; release 1.0 had 1.70, 0.75, 1.21 and 0.54 ns). The Liberty models of ``make views`` give the same paths against the clock pin, which is what the chip's timing uses. Skew between the clock at the slice and at the hit receiver, the merger or the neighbouring slice is the chip's to absorb.
+The budgets are external delays counted from the mean arrival of the clock at the slice's registers, which lies 1.67 ns after the ``core_clk`` pin at the slow corner and 0.74 ns at the fast corner, and 1.33 ns and 0.58 ns after the ``ring_clk`` pin (releases 1.1 and 1.2, from the views' arrival tables; release 1.0 had 1.70, 0.75, 1.21 and 0.54 ns). The Liberty models of ``make views`` give the same paths against the clock pin, which is what the chip's timing uses. Skew between the clock at the slice and at the hit receiver, the merger or the neighbouring slice is the chip's to absorb.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +207,7 @@ Clocks and resets
 ``core_clk`` (133 MHz, or 150 MHz in the faster grade) and ``ring_clk`` (20 MHz) are asynchronous, and ``ring_clk`` may be stopped in functional use. Both come from the chip's clock network as free-running clocks with a duty cycle near 50%. The slice builds its own trees behind each clock pin, and ``core_clk`` enters the four slices with the skew that the chip's tree gives, which the port budgets above leave to the chip. A core reset alone clears the event path, the record port and the status counters, and keeps the configuration and the SRAM contents, so processing resumes with the same setup. A record in progress is cut off without ``rec_end``, and events in flight send no record. A ring reset alone clears the ring window and its request and leaves the core running. Both together, as at power-on, also clear the configuration and set ``stop`` (interface document, section Resets). Both reset inputs assert asynchronously and are released through synchronizers inside the slice, so the chip needs no reset timing of its own beyond these rules:
 
 - A reset release counts for a clock edge only if it reaches the pin at least 2.0 ns before that edge (interface document, section Resets). The first transfer after a reset is accepted at the second edge after the one that counts.
-- A core reset clears ``rec_valid`` asynchronously within 7.5 ns of ``core_rst_n`` falling (3.8 ns at the slow corner and 1.5 ns at the fast corner in the layout of release 1.1). The other record lines change only at ``core_clk`` edges, so a beat that the merger takes with ``rec_valid`` high is always whole. Where the fall of ``rec_valid`` meets the merger's capture edge, the merger's flip-flop may go metastable, as for any reset asserted asynchronously into a domain that stays running.
+- A core reset clears ``rec_valid`` asynchronously within 7.5 ns of ``core_rst_n`` falling (3.8 ns at the slow corner and 1.5 ns at the fast corner in the layout of releases 1.1 and 1.2). The other record lines change only at ``core_clk`` edges, so a beat that the merger takes with ``rec_valid`` high is always whole. Where the fall of ``rec_valid`` meets the merger's capture edge, the merger's flip-flop may go metastable, as for any reset asserted asynchronously into a domain that stays running.
 - The core reset must be held for at least one ``core_clk`` period (interface document, section Resets). After it, the ring refuses core commands with reply 0xA for up to ten ``ring_clk`` periods, and the master sends a refused command again.
 - The ring resets of all four slices must be asserted together, and the master must send no frame while they are asserted, because a slice whose ring is reset in mid-frame passes the cut head of the frame to the slice above.
 - A reset of one domain alone must not overlap the other reset, because any overlap of the two clears the configuration.
@@ -185,7 +233,7 @@ The slice has one supply, VDD at 1.2 V, with VSS. Its supply pins are vertical T
 - straps at least 4 um wide, so that each crossing holds two TopVia2 cuts on the 2.2 um pin;
 - TopVia2 at every crossing of a strap with a pin of its net.
 
-The slice's static drop is analysed with the sources at these crossings alone, with the sparsest grid allowed (VDD straps every 200 um from 200 um above the south edge, VSS from 100 um), on the sustained workload at the typical corner. The 3% drop of each rail is shared between the levels: the slice takes 1% (12 mV) from the crossings to its cells, and the chip has 2% (24 mV) from its supply down to the crossings, TopVia2 included. The grid inside the slice is sized for a bound of 200 mA, at which the busiest crossing carries 5.0 mA, and the bound holds at 150 MHz (specification, section Power). The layout of release 1.1 gives, on the sustained workload at the typical corner (run release-1.1):
+The slice's static drop is analysed with the sources at these crossings alone, with the sparsest grid allowed (VDD straps every 200 um from 200 um above the south edge, VSS from 100 um), on the sustained workload at the typical corner. The 3% drop of each rail is shared between the levels: the slice takes 1% (12 mV) from the crossings to its cells, and the chip has 2% (24 mV) from its supply down to the crossings, TopVia2 included. The grid inside the slice is sized for a bound of 200 mA, at which the busiest crossing carries 5.0 mA, and the bound holds at 150 MHz (specification, section Power). The layout of releases 1.1 and 1.2 gives, on the sustained workload at the typical corner (run release-1.2, equal to run release-1.1):
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +257,7 @@ Release 1.0's layout drew 8.62 mW at 133 MHz, with 0.15% on VDD and 0.10% on VSS
 Metal fill and density
 ----------------------
 
-The GDS has no metal fill beyond the standard-cell fillers. The kit's density rules, run on the GDS of release 1.1 by ``make density``, fail every minimum: the slice's densities are
+The GDS has no metal fill beyond the standard-cell fillers. The kit's density rules, run on the GDS of releases 1.1 and 1.2 by ``make density`` (runs release-1.1 and release-1.2, with equal figures), fail every minimum: the slice's densities are
 
 .. list-table::
    :header-rows: 1
