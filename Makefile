@@ -569,7 +569,8 @@ check-view-timing: $(foreach grade,$(GRADES),$(foreach case,$(PORT_SLACK_CASES),
 	  $(PORT_SLACK_CASES) > $(call port_slack_dir,$(grade))/port_slack.txt || status=1; \
 	  cat $(call port_slack_dir,$(grade))/port_slack.txt;) exit $${status:-0}
 
-# the comparison must refuse a slow model whose rec_valid is 50 ps late
+# the comparison must refuse a slow model whose rec_valid is 50 ps late, at that port, which is not the worst of
+# its group
 test-check-view-timing: $(VIEW_CHECK_DIR)/layout.func.slow.slack $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).func.sdc
 	@mkdir -p $(VIEW_CHECK_DIR)/late_output
 	$(PYTHON_EXE) tests/cases/port_slack_slow_output.py $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEW_CHECK_DIR)/late_output/model.lib rec_valid 0.05
@@ -578,7 +579,7 @@ test-check-view-timing: $(VIEW_CHECK_DIR)/layout.func.slow.slack $(VIEWS_DIR)/$(
 	  OUT=$(VIEW_CHECK_DIR)/late_output/model.func.slow.slack sta -no_splash -exit scripts/port_slack.tcl
 	! $(PYTHON_EXE) scripts/compare_port_slack.py $(VIEW_SLACK_TOLERANCE_PS) $(VIEW_CHECK_DIR)/late_output func.slow \
 	  > $(VIEW_CHECK_DIR)/late_output/compare.log
-	grep "^func   slow   rec_out .* !" $(VIEW_CHECK_DIR)/late_output/compare.log
+	grep "^FAIL func.slow rec_valid setup: .*, -50.0 ps" $(VIEW_CHECK_DIR)/late_output/compare.log
 	grep "^FAIL port slacks" $(VIEW_CHECK_DIR)/late_output/compare.log
 
 clean:

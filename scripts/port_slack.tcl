@@ -1,5 +1,6 @@
 # sta -exit scripts/port_slack.tcl, with CORNER, SDC, OUT and the design as scripts/sta_design.tcl reads it
-# writes the worst setup and hold slack of each group of ports, in ns, or "none" where no path is timed
+# writes the worst setup and hold slack of each group of ports, then of each port but the two clock pins
+# (as port:NAME), in ns, or "none" where no path is timed
 source [file dirname [info script]]/sta_design.tcl
 set ::l2t_slice_corner $corner
 read_sdc $::env(SDC)
@@ -37,5 +38,26 @@ dict for {group ends} $groups {
     append line " " [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
   }
   puts $out $line
+}
+
+# each port alone, so that a model that is wrong at a port other than its group's worst is seen too
+proc worst_at {port delay} {
+  set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  set slacks {}
+  foreach end [find_timing_paths $direction $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    lappend slacks [get_property $end slack]
+  }
+  if {![llength $slacks]} {
+    return none
+  }
+  format %.4f [tcl::mathfunc::min {*}$slacks]
+}
+
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in {core_clk ring_clk}} {
+    continue
+  }
+  puts $out "port:$name [worst_at $port max] [worst_at $port min]"
 }
 close $out
