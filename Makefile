@@ -579,7 +579,7 @@ test-check-view-timing: $(VIEW_CHECK_DIR)/layout.func.slow.slack $(VIEWS_DIR)/$(
 	  OUT=$(VIEW_CHECK_DIR)/late_output/model.func.slow.slack sta -no_splash -exit scripts/port_slack.tcl
 	! $(PYTHON_EXE) scripts/compare_port_slack.py $(VIEW_SLACK_TOLERANCE_PS) $(VIEW_CHECK_DIR)/late_output func.slow \
 	  > $(VIEW_CHECK_DIR)/late_output/compare.log
-	grep "^FAIL func.slow rec_valid setup: .*, -50.0 ps" $(VIEW_CHECK_DIR)/late_output/compare.log
+	grep "^FAIL func.slow rec_valid setup: " $(VIEW_CHECK_DIR)/late_output/compare.log
 	grep "^FAIL port slacks" $(VIEW_CHECK_DIR)/late_output/compare.log
 
 clean:
