@@ -398,10 +398,64 @@ CI
     PASS early (211 s): make early
     ci: 15 passed, 0 failed
 
+Negative tests on the released commit
+-------------------------------------
+
+After the release runs, the negative tests of the project's checks that CI does not hold ran on the same clone and build (``make`` of each target in turn, 14 min in all). Nine passed and five failed; none of them is part of the sign-off or of the release steps above, but each failure means that a check was not seen to fail on its bad input on this layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - target
+     - result
+     - what happened
+   * - ``test-equivalence``, ``test-check-power-sources``, ``test-check-reset-output``, ``test-check-final``, ``test-check-views``, ``test-scan-sim``, ``test-eco-hold``
+     - pass
+     - each check failed on its bad input as required
+   * - ``test-reset-sdf-sim GRADE=133``, ``GRADE=150``
+     - pass
+     - 3 min each
+   * - ``test-reset-sim``
+     - fail
+     - The script that writes the bad copy (a record transmitter without a ``rec_valid`` reset) stopped at its first step: it expects one clear of ``rec_valid``, and there are two since the record port change of commit 9429574, before release 1.0. The reset simulation itself passed. Fixed after the release in commit 28aa67c, which removes both clears; the negative test then passed on main ("both resets: rec_valid is unknown").
+   * - ``test-check-view-timing``
+     - fail
+     - A Liberty model with ``rec_valid`` 50 ps late still passed the comparison, because the check compared only the worst slack of each group of ports, and on this layout ``rec_valid`` is not the worst of the record ports. The views check of the release therefore could not see a model that is wrong at a port other than its group's worst. Commit 479c8b8, after the release, compares every port as well; on the release's views that comparison finds the section below.
+   * - ``test-eco``
+     - fail
+     - The damaged copy (13 cells of the worst paths at their weakest drive) read -0.52 ns in the damage script's global-route estimate but +0.006 ns in the ECO stage's extraction, so nothing was left to repair and the target's requirement of a negative slack before the stage failed.
+   * - ``test-eco-buffer``
+     - fail
+     - The far load gave -2.936 ns; the ECO stage (803 resized cells, 328 buffers, 0 router violations) left -0.197 ns, so the stage did not repair it on this layout.
+   * - ``test-eco-no-change``
+     - fail
+     - On the undamaged routed layout the ECO stage repairs the 21 slew violations of the tie cells' trees (34 resized cells, 45 buffers), as it does in the flow since commit 594cfe5, so it does not print "no change". The target still expects a layout that needs nothing.
+
+After the release, on main (commit bd0de3f, which holds 28aa67c and 479c8b8; the flow rebuilt the same final DEF, MD5 ed71c368...), ``make views check-views`` passed, ``make test-check-views``, ``make test-check-view-timing`` and ``make test-reset-sim`` passed, and ``make check-view-timing`` failed at the two reset inputs alone, with the figures of the section below at both grades. ``test-check-view-timing`` first failed on main too (commit 479c8b8), since it asked for exactly -50.0 ps at ``rec_valid`` and the comparison gave -51.2 ps (the model's own 1.2 ps added); commit bd0de3f asks only for the failure at that port.
+
+A second pass of the ECO stage over its own result (``09_eco.odb``), run by hand as a candidate for ``test-eco-no-change``, was not a no-change either: it found 6 slew violations (as many as the clock nets that the first pass leaves over the limit for the tree, run record eco-repair; the log does not name them) and still resized 4 cells and added 7 buffers (setup +0.124 to +0.123 ns). The target was left as it is, failing.
+
+The ECO targets were last run on the layout of commit 5046af3 (run record eco-repair), where all four passed; release 1.1's layout was the first that the stage itself changes, and they were not run on it until now. They stay failing, as listed misses of the ECO stage and its tests; the release's layout did not go through an ECO beyond the flow's own stage.
+
+Per-port comparison of the release's views
+------------------------------------------
+
+With commit 479c8b8's scripts, the Liberty models of this release (``build/views`` of the clone of 80729a9) and the routed netlist with its SPEF were timed port by port, with the chip SDCs of both grades (``scripts/port_slack.tcl`` and ``scripts/compare_port_slack.py``, run by hand on those views, 2.5 min). Every port of the ``ev_*``, ``rec_*``, ring and scan groups agreed within 10 ps (144 of 158 ports timed in func mode, 147 in ring mode). The two reset inputs did not::
+
+    FAIL func.slow core_rst_n setup: layout 5.2751, model 6.7139, +1438.8 ps
+    FAIL func.slow ring_rst_n setup: layout 3.1127, model 4.5973, +1484.6 ps
+    FAIL func.fast core_rst_n setup: layout 6.5740, model 7.2115, +637.5 ps
+    FAIL func.fast ring_rst_n setup: layout 5.6924, model 6.3466, +654.2 ps
+    (the same in ring mode, and at the 150 MHz grade 0.834 ns lower on both sides)
+
+The chip SDC bounds each reset input with ``set_max_delay -ignore_clock_latency`` of one period to the synchronizers. In the routed netlist the bound's worst path from ``core_rst_n`` ends at ``u_valid_reset_sync.stage2`` (1.939 ns of wires and buffers, 0.286 ns of recovery). The model's recovery arc is given against the clock pin, so the clock tree's latency (1.439 ns at the synchronizer's clock pin, slow corner) is already taken off it, and ``-ignore_clock_latency`` cannot remove it again: the model reads the reset bound about one tree latency too optimistic. No other arc is affected, and both sides keep more than 2.2 ns of slack on the bound at both grades. The integration notes say so. The release's own views check (commit 80729a9's, by groups) passed; the per-port check fails on these two ports, a listed miss.
+
 Not run, and what stays open
 ----------------------------
 
 - The release runs left out the kit's extra DRC rules (590 of 862 rules), as the sign-off does for a release run above 10,000 cells; the whole runs ran all 862.
-- Of the negative tests of the project's checks (``make test-*``), only those in CI ran (section CI); ``make test-reset-sdf-sim``, ``test-check-views``, ``test-check-view-timing``, ``test-check-final``, ``test-check-power-sources``, ``test-check-reset-output``, ``test-scan-sim`` and the ECO tests were not run on this commit. Their last runs are in run record testbench-grades and the records before it.
+- Five negative tests failed on the released commit (section Negative tests on the released commit); two were fixed after the release, three stay failing.
+- The per-port comparison of the views fails at the two reset inputs (section above).
 - Density fails, as the slice has no metal fill (section above; integration notes, section Metal fill and density).
 - The other open items and weaknesses are listed in the README (section Open items and weaknesses): the assumed TopMetal2 grid, the RTL changes after the freeze, the cluster engine's size against its plan, the surviving mutant, the global-routing overflow edge and the testbench's listed limits.
