@@ -436,6 +436,8 @@ After the release, on main (commit bd0de3f, which holds 28aa67c and 479c8b8; the
 
 A second pass of the ECO stage over its own result (``09_eco.odb``), run by hand as a candidate for ``test-eco-no-change``, was not a no-change either: it found 6 slew violations (as many as the clock nets that the first pass leaves over the limit for the tree, run record eco-repair; the log does not name them) and still resized 4 cells and added 7 buffers (setup +0.124 to +0.123 ns). The target was left as it is, failing.
 
+For ``test-eco``, a stricter damage goal (-0.75 ns in the damage script's estimate instead of -0.2 ns) was tried by hand on main: the script found no further cell of the worst paths to weaken, wrote the same 13 cells, and the stage again read +0.006 ns, so the change was not kept. Downsizing alone cannot damage this layout enough; the fixture needs another kind of damage.
+
 The ECO targets were last run on the layout of commit 5046af3 (run record eco-repair), where all four passed; release 1.1's layout was the first that the stage itself changes, and they were not run on it until now. They stay failing, as listed misses of the ECO stage and its tests; the release's layout did not go through an ECO beyond the flow's own stage.
 
 Per-port comparison of the release's views
