@@ -17,8 +17,8 @@ steps=(
   "check-floorplan:make check-floorplan"
   "test-check-floorplan:make test-check-floorplan test-check-utilization"
   "equivalence:make equivalence"
-  "scan-sim:make scan-sim"
-  "reset-sim:make reset-sim"
+  "scan-sim:make -k test-scan-sim scan-sim"
+  "reset-sim:make -k test-reset-sim reset-sim"
   "early:make early"
 )
 
