@@ -453,6 +453,8 @@ With commit 479c8b8's scripts, the Liberty models of this release (``build/views
 
 The chip SDC bounds each reset input with ``set_max_delay -ignore_clock_latency`` of one period to the synchronizers. In the routed netlist the bound's worst path from ``core_rst_n`` ends at ``u_valid_reset_sync.stage2`` (1.939 ns of wires and buffers, 0.286 ns of recovery). The model's recovery arc is given against the clock pin, so the clock tree's latency (1.439 ns at the synchronizer's clock pin, slow corner) is already taken off it, and ``-ignore_clock_latency`` cannot remove it again: the model reads the reset bound about one tree latency too optimistic. No other arc is affected, and both sides keep more than 2.2 ns of slack on the bound at both grades. The integration notes say so. The release's own views check (commit 80729a9's, by groups) passed; the per-port check fails on these two ports, a listed miss.
 
+CI on later commits: ``.ci/run`` on fresh clones with an empty HOME passed 15 of 15 steps on commit 7facea2 (13 min) and on commit 914d8fd (13 min), which adds the negative tests of the scan shift and reset simulations to CI's steps (``PASS reset-sim (1 s): make -k test-reset-sim reset-sim``).
+
 Not run, and what stays open
 ----------------------------
 
