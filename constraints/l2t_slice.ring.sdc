@@ -67,7 +67,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # asynchronous resets
-# both resets assert asynchronously and are released by their reset_sync, so only a bound is kept
+# both resets assert asynchronously and are released by their reset_sync, so only a bound is kept. It counts from
+# the clock edge at the clock pin, latency included, as the Liberty models' recovery arcs do, and it ends at the
+# clocked checks alone, because the bypass muxes that test_mode blocks would otherwise become endpoints.
 set reset_ports [get_ports {core_rst_n ring_rst_n}]
-set_max_delay -ignore_clock_latency -from $reset_ports $core_period
+set_max_delay -from $reset_ports -to [all_clocks] $core_period
 set_false_path -hold -from $reset_ports

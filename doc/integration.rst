@@ -125,7 +125,7 @@ The chip's SDC files keep the slice's clocks, uncertainty, case analysis and exc
 
 In the abstract, TopMetal1 carries the supply pins and nothing else, and Metal1 to Metal5 are obstructed over the whole outline except around each signal pin, by its layer's spacing. Nothing is drawn on TopVia2 or TopMetal2. The Liberty area is the area of the outline. The pin order file begins with two comment lines (the commit and layout run, then the column names), followed by one line for each of the 160 signal pins with its edge, its position along the edge in um (the centre of the pin), its layer and its name, separated by blanks. The edges follow each other west, north, east and south, and the pins of an edge are listed from south to north or from west to east. The supply pins are in the LEF only.
 
-Every view names the commit and the layout run that it comes from (a comment at its head, or the manifest for the GDS, which holds no comment). ``make check-views`` compares the abstract and the pin order file with the final DEF, checks the Liberty models' arcs and limits and reads every SDC without a warning, and ``make check-view-timing`` compares the port slacks of the Liberty models under a top-level wrapper with those of the routed netlist and its SPEF within 10 ps. In run fixed-outline they agreed within 3 ps at both corners, and in run release-1.2 within 3.2 ps at both corners and both grades for the worst port of each group. Compared port by port (run release-1.2, section Per-port comparison), every port agrees within 10 ps except the two reset inputs. There the models read the chip SDC's bound (``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period from the pin to the synchronizers) about one clock-tree latency too optimistic: 1.44 ns (``core_rst_n``) and 1.48 ns (``ring_rst_n``) at the slow corner, 0.64 and 0.65 ns at the fast corner. The recovery arcs are given against the clock pin with the latency already taken off, which ``-ignore_clock_latency`` cannot undo. The routed netlist with its SPEF gives the true slack on that bound, at least 2.2 ns at both grades; a chip that times its reset route to the slice from the models should subtract 1.5 ns (slow corner) or 0.65 ns (fast corner) from the models' slack at these two pins, or time them on the netlist.
+Every view names the commit and the layout run that it comes from (a comment at its head, or the manifest for the GDS, which holds no comment). ``make check-views`` compares the abstract and the pin order file with the final DEF, checks the Liberty models' arcs and limits and reads every SDC without a warning, and ``make check-view-timing`` compares the port slacks of the Liberty models under a top-level wrapper with those of the routed netlist and its SPEF within 10 ps. In run fixed-outline they agreed within 3 ps at both corners, and in run release-1.2 within 3.2 ps at both corners and both grades for the worst port of each group. The reset inputs have no input delay. The func and ring files bound them with one ``core_clk`` period from the pin to the synchronizers' recovery checks, counted from the clock edge at the clock pin as the models' recovery arcs are, so the models and the routed netlist give the same slack there (the specification, section Reset synchronizers). Compared port by port, the two reset inputs agree within 1 ps at both corners and both grades, and no port differs by more than 3.8 ps. The shift files keep a bound of one shift period with ``-ignore_clock_latency``, which the models do not cover, because they are built with ``test_mode`` low and so have no arcs through the reset bypass.
 
 Placement and abutment
 ----------------------

@@ -314,6 +314,8 @@ Four ``reset_sync`` instances assert asynchronously and release after two edges 
 
 The configuration reset is therefore asserted only when both resets are asserted together, as at power-on. Recovery and removal are timed in each domain from the synchronizer output. ``test_mode`` bypasses all five synchronizers, so the reset ports drive the flip-flop resets directly during test.
 
+The reset ports have no input budget, since the chip releases them asynchronously. In the functional and ring modes each is bounded instead with ``set_max_delay`` of one ``core_clk`` period to the clocked checks that it reaches, counted from the clock edge at the slice's clock pin and so including the latency of the tree at the synchronizers. The Liberty models give their recovery arcs against the clock pin with that latency already taken off, so the bound reads the same on the models as on the routed netlist, which it would not with ``-ignore_clock_latency``. The bound ends at the clocked checks alone, because the bypass muxes that ``test_mode`` blocks would otherwise become endpoints that the models do not have.
+
 SRAM inputs and configuration writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
