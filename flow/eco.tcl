@@ -15,6 +15,9 @@ if {[info exists ::env(ECO_SETUP_MOVES)]} { set setup_moves $::env(ECO_SETUP_MOV
 # ends that meet its margin narrowly, which would add cells all over a layout that only has one miss
 set eco_hold_margin 0.0
 
+# a cell of a failing setup path that stands this far (um) outside the box of its nets' other pins was placed astray
+set stray_distance 50.0
+
 set tech [ord::get_db_tech]
 set via_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set lef_via_ohms {}
@@ -46,11 +49,44 @@ proc eco_timing {} {
     }
   }
   set lifted [lift_ties]
-  dict set summary slew [sta::max_slew_violation_count]
+  set violators [dict create slew [limit_violators max_slew [sta::max_slew_violation_count]]]
   restore_ties $lifted
-  dict set summary capacitance [sta::max_capacitance_violation_count]
-  dict set summary fanout [sta::max_fanout_violation_count]
+  dict set violators capacitance [limit_violators max_capacitance [sta::max_capacitance_violation_count]]
+  dict set violators fanout [limit_violators max_fanout [sta::max_fanout_violation_count]]
+  dict for {limit pins} $violators {
+    set clock_pins 0
+    foreach name $pins {
+      if {[sta::is_clock [sta::find_pin $name]]} { incr clock_pins }
+    }
+    dict set summary $limit [llength $pins]
+    dict set summary $limit,clock $clock_pins
+  }
   return $summary
+}
+
+# pins over a limit as the timer lists them, which must be as many as it counts
+proc limit_violators {check count} {
+  with_output_to_variable text [list report_check_types -$check -violators -no_line_splits]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin]} { lappend pins $pin }
+  }
+  if {[llength $pins] != $count} {
+    error "eco: [llength $pins] $check violators read of $count"
+  }
+  return $pins
+}
+
+# clock nets are left to the tree, which design repair does not touch, so their violations start no repair
+proc repairs_needed {timing} {
+  set limits 0
+  foreach limit {slew capacitance fanout} {
+    incr limits [expr {[dict get $timing $limit] - [dict get $timing $limit,clock]}]
+  }
+  return [dict create \
+    limits [expr {"limits" in $::repairs && $limits > 0}] \
+    setup [expr {"setup" in $::repairs && [dict get $timing max] < 0.0}] \
+    hold [expr {"hold" in $::repairs && [dict get $timing min] < 0.0}]]
 }
 
 proc report_eco_timing {when summary} {
@@ -62,8 +98,9 @@ proc report_eco_timing {when summary} {
     append line [format ", total %.3f ns" [dict get $summary $kind,total]]
     puts $line
   }
-  puts [format "eco: %s limits slew %d, capacitance %d, fanout %d violations" $when \
-    [dict get $summary slew] [dict get $summary capacitance] [dict get $summary fanout]]
+  puts [format "eco: %s limits slew %d, capacitance %d, fanout %d violations, %d, %d and %d of them on clock nets" \
+    $when [dict get $summary slew] [dict get $summary capacitance] [dict get $summary fanout] \
+    [dict get $summary slew,clock] [dict get $summary capacitance,clock] [dict get $summary fanout,clock]]
 }
 
 proc cell_state {inst} {
@@ -96,6 +133,59 @@ proc signal_nets {} {
     lappend nets $net
   }
   return $nets
+}
+
+proc legalize {movable} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $movable [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+}
+
+# cells of failing setup paths far outside the box of their nets' other pins, each with the median of those pins
+proc stray_cells {} {
+  set strays {}
+  set seen {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[sta::is_clock $pin]} continue
+      set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[$inst isFixed] || [$inst isDoNotTouch] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} continue
+          lassign [$other getAvgXY] found x y
+          if {!$found} continue
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {![llength $xs]} continue
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set outside [expr {max([lindex $xs 0] - $x, $x - [lindex $xs end], 0) \
+        + max([lindex $ys 0] - $y, $y - [lindex $ys end], 0)}]
+      if {$outside <= $::stray_distance * $::dbu} continue
+      set middle [expr {[llength $xs] / 2}]
+      dict set strays [$inst getName] [list [expr {[lindex $xs $middle] - ($x - [$box xMin])}] \
+        [expr {[lindex $ys $middle] - ($y - [$box yMin])}]]
+    }
+  }
+  return $strays
 }
 
 # one line of names and values for scripts, counts first, then slacks in ns and the run time
@@ -133,27 +223,66 @@ report_eco_timing before $before
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 
-set repair_limits [expr {"limits" in $repairs && [dict get $before slew] + [dict get $before capacitance] \
-  + [dict get $before fanout] > 0}]
-set repair_setup [expr {"setup" in $repairs && [dict get $before max] < 0.0}]
-set repair_hold [expr {"hold" in $repairs && [dict get $before min] < 0.0}]
-
-if {!$repair_limits && !$repair_setup && !$repair_hold} {
+set needed [repairs_needed $before]
+if {![dict get $needed limits] && ![dict get $needed setup] && ![dict get $needed hold]} {
   pass_through
 }
 
 set cells_before [cell_snapshot]
-set pins_before {}
+set router_violations 0
+
+# sizing and buffering cannot win back the wires of a cell placed far from its nets, so such cells of failing
+# setup paths are put back among their nets and routed first, and repair then sees their new wires extracted
+set strays {}
+if {[dict get $needed setup]} {
+  set strays [stray_cells]
+}
+set stray_nets {}
+if {[dict size $strays]} {
+  global_route -start_incremental
+  set stray_from {}
+  dict for {name location} $strays {
+    set inst [$block findInst $name]
+    dict set stray_from $name [$inst getLocation]
+    $inst setLocation {*}$location
+  }
+  legalize $strays
+  dict for {name location} $strays {
+    set inst [$block findInst $name]
+    puts [format "eco: stray %s %s moved from %.1f %.1f to %.1f %.1f" $name [[$inst getMaster] getName] \
+      {*}[lmap value [concat [dict get $stray_from $name] [$inst getLocation]] {expr {$value / double($dbu)}}]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      lappend stray_nets [$net getName]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
+    -droute_time_limit $droute_time_limit -output_drc $flow_dir/09_eco.strays.drc.rpt -verbose 1
+  set drc_file [open $flow_dir/09_eco.strays.drc.rpt]
+  incr router_violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+  close $drc_file
+
+  extract_routed 09_eco_strays
+  set strays_placed [eco_timing]
+  report_eco_timing "strays placed" $strays_placed
+  set needed [repairs_needed $strays_placed]
+}
+
+set cells_placed [cell_snapshot]
+set pins_placed {}
 foreach net [signal_nets] {
-  dict set pins_before [$net getName] [net_pins $net]
+  dict set pins_placed [$net getName] [net_pins $net]
 }
 
 global_route -start_incremental
-if {$repair_limits} {
+if {[dict get $needed limits]} {
   repair_design_all_nets
 }
 # cells that stay keep their size and place, so that only new and larger cells need room
-if {$repair_setup} {
+if {[dict get $needed setup]} {
   repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves -skip_size_down
 }
 set cells_setup [cell_snapshot]
@@ -163,17 +292,14 @@ if {"hold" in $repairs && [sta::worst_slack -min] < 0.0} {
 }
 global_connect
 
-set locked {}
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+  if {![dict exists $cells_placed $name] || [dict get $cells_placed $name] ne [cell_state $inst]} {
+    dict set touched $name 1
+  }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+legalize $touched
 
 set cells_after [cell_snapshot]
 set inserted {}
@@ -207,12 +333,10 @@ foreach name $resized { puts $report "resized  $name [lindex [dict get $cells_be
 foreach name $moved { puts $report "moved    $name" }
 foreach name $removed { puts $report "removed  $name [lindex [dict get $cells_before $name] 0]" }
 
-set touched {}
-foreach name [concat $inserted $hold_cells $resized $moved] { dict set touched $name 1 }
 set reroute {}
 foreach net [signal_nets] {
   set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  set changed [expr {![dict exists $pins_placed $name] || [dict get $pins_placed $name] ne [net_pins $net]}]
   if {!$changed} {
     foreach iterm [$net getITerms] {
       if {[dict exists $touched [[$iterm getInst] getName]]} {
@@ -225,17 +349,18 @@ foreach net [signal_nets] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   lappend reroute $name
 }
-foreach name $reroute { puts $report "rerouted $name" }
+set rerouted [lsort -unique [concat $stray_nets $reroute]]
+foreach name $rerouted { puts $report "rerouted $name" }
 close $report
 set counts [dict create resized [llength $resized] buffers [llength $inserted] hold_cells [llength $hold_cells] \
-  removed [llength $removed] moved [llength $moved] rerouted [llength $reroute]]
+  removed [llength $removed] moved [llength $moved] rerouted [llength $rerouted]]
 set changes [format \
   "eco: %d buffers inserted, %d hold cells added, %d removed, %d cells resized, %d moved, %d nets rerouted" \
-  [llength $inserted] [llength $hold_cells] [llength $removed] [llength $resized] [llength $moved] [llength $reroute]]
+  [llength $inserted] [llength $hold_cells] [llength $removed] [llength $resized] [llength $moved] [llength $rerouted]]
 puts $changes
 
 if {[llength $inserted] + [llength $hold_cells] + [llength $removed] + [llength $resized] + [llength $moved] \
-    + [llength $reroute] == 0} {
+    + [llength $rerouted] == 0} {
   pass_through
 }
 
@@ -243,7 +368,7 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
   -droute_time_limit $droute_time_limit -output_drc $flow_dir/09_eco.drc.rpt -verbose 1
 set drc_file [open $flow_dir/09_eco.drc.rpt]
-set router_violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+incr router_violations [regexp -all -line {^\s*violation type} [read $drc_file]]
 close $drc_file
 set antenna_violations [check_antennas -report_file $flow_dir/09_eco.antenna.rpt]
 save_stage 09_eco
