@@ -181,12 +181,13 @@ test-equivalence: $(PLACED_NETLIST)
 CTS_DB := $(FLOW_DIR)/07_cts.odb
 ROUTED_DB := $(FLOW_DIR)/09_detail_route.odb
 ECO_DB := $(FLOW_DIR)/09_eco.odb
+FILL_DB := $(FLOW_DIR)/10_fill.odb
 FINAL_DEF := $(FLOW_DIR)/10_finish.def
 FINAL_GDS := $(FLOW_DIR)/10_finish.gds
 FINAL_PNG := $(FLOW_DIR)/10_finish.png
 SIGNOFF_TIMEOUT ?= 10800
 
-.PHONY: cts route eco test-eco test-eco-buffer test-eco-hold test-eco-no-change gds signoff own-checks slack check-final test-check-final antenna-strict density
+.PHONY: cts route eco fill test-eco test-eco-buffer test-eco-hold test-eco-no-change gds signoff own-checks slack check-final test-check-final antenna-strict density test-density
 
 cts: $(CTS_DB)
 
@@ -204,10 +205,14 @@ $(ROUTED_DB): $(FLOW_DIR)/08_global_route.odb flow/detail_route.tcl
 # repair on extracted wires and routing of what it changed, or the routed database as it is
 eco: $(ECO_DB)
 
-$(ECO_DB): $(ROUTED_DB) flow/eco.tcl
+$(ECO_DB): $(ROUTED_DB) flow/eco.tcl flow/fill_procs.tcl
 	$(call stage,eco,$<)
 
 ECO_TEST_DIR ?= $(BUILD)/eco_test
+# the layouts that the tests damage and that must pass unchanged: the routed one, or the filled one with
+# ECO_BASE=$(FILL_DB) ECO_CLEAN=$(FILL_DB)
+ECO_BASE ?= $(ROUTED_DB)
+ECO_CLEAN ?= $(ECO_DB)
 # constraints that the routed layout was closed with
 ECO_SDC ?= $(FLOW_SDC)
 ECO_SWITCHES = $(if $(ECO_REPAIRS),ECO_REPAIRS="$(ECO_REPAIRS)") $(if $(ECO_SETUP_MOVES),ECO_SETUP_MOVES="$(ECO_SETUP_MOVES)")
@@ -215,7 +220,7 @@ ECO_SWITCHES = $(if $(ECO_REPAIRS),ECO_REPAIRS="$(ECO_REPAIRS)") $(if $(ECO_SETU
 # a damaging script on a copy of the routed layout, then the stage on the damaged copy, in folder $(2)
 define eco_case
 	@mkdir -p $(2)
-	FLOW_DIR=$(2) FLOW_SDC=$(ECO_SDC) FLOW_FROM=$(ROUTED_DB) \
+	FLOW_DIR=$(2) FLOW_SDC=$(ECO_SDC) FLOW_FROM=$(ECO_BASE) \
 	  $(LAYOUT) $(1) > $(2)/09_damaged.log 2>&1 || { tail -20 $(2)/09_damaged.log; exit 1; }
 	FLOW_DIR=$(2) FLOW_SDC=$(ECO_SDC) FLOW_FROM=$(2)/09_damaged.odb $(ECO_SWITCHES) \
 	  $(LAYOUT) flow/eco.tcl > $(2)/09_eco.log 2>&1 || { tail -20 $(2)/09_eco.log; exit 1; }
@@ -233,7 +238,7 @@ NOT_NEGATIVE := [0-9]+\.[0-9]+
 
 # the stage must bring a routed layout with a slowed setup path back to positive slack, routed clean,
 # and stop on a database that it cannot read
-test-eco: $(ROUTED_DB) flow/eco.tcl tests/cases/eco_slow_path.tcl
+test-eco: $(ECO_BASE) flow/eco.tcl tests/cases/eco_slow_path.tcl tests/eco/extract.tcl
 	$(call eco_case,tests/cases/eco_slow_path.tcl,$(ECO_TEST_DIR))
 	$(call eco_field,$(ECO_TEST_DIR)/09_eco.log,setup_worst_before,$(NEGATIVE))
 	$(call eco_field,$(ECO_TEST_DIR)/09_eco.log,setup_worst_after,$(NOT_NEGATIVE))
@@ -242,14 +247,14 @@ test-eco: $(ROUTED_DB) flow/eco.tcl tests/cases/eco_slow_path.tcl
 	$(call eco_field,$(ECO_TEST_DIR)/09_eco.log,rerouted,$(COUNT))
 	$(call eco_field,$(ECO_TEST_DIR)/09_eco.log,router_violations,0)
 	@mkdir -p $(ECO_TEST_DIR)/truncated
-	head -c 4096 $(ROUTED_DB) > $(ECO_TEST_DIR)/truncated/09_detail_route.odb
+	head -c 4096 $(ECO_BASE) > $(ECO_TEST_DIR)/truncated/09_detail_route.odb
 	! FLOW_DIR=$(ECO_TEST_DIR)/truncated FLOW_SDC=$(ECO_SDC) FLOW_FROM=$(ECO_TEST_DIR)/truncated/09_detail_route.odb \
 	  $(LAYOUT) flow/eco.tcl > $(ECO_TEST_DIR)/truncated/09_eco.log 2>&1
 	! grep "^eco:" $(ECO_TEST_DIR)/truncated/09_eco.log
 	test ! -e $(ECO_TEST_DIR)/truncated/09_eco.odb
 
 # the stage must buffer a setup path whose driver was given a far load, which sizing alone cannot mend
-test-eco-buffer: $(ROUTED_DB) flow/eco.tcl tests/cases/eco_far_load.tcl tests/eco/extract.tcl
+test-eco-buffer: $(ECO_BASE) flow/eco.tcl tests/cases/eco_far_load.tcl tests/eco/extract.tcl
 	$(call eco_case,tests/cases/eco_far_load.tcl,$(ECO_TEST_DIR)/far_load)
 	$(call eco_field,$(ECO_TEST_DIR)/far_load/09_eco.log,setup_worst_before,$(NEGATIVE))
 	$(call eco_field,$(ECO_TEST_DIR)/far_load/09_eco.log,setup_worst_after,$(NOT_NEGATIVE))
@@ -258,7 +263,7 @@ test-eco-buffer: $(ROUTED_DB) flow/eco.tcl tests/cases/eco_far_load.tcl tests/ec
 	$(call eco_field,$(ECO_TEST_DIR)/far_load/09_eco.log,router_violations,0)
 
 # the stage must pad the short paths into a register whose clock was made late, routed clean
-test-eco-hold: $(ROUTED_DB) flow/eco.tcl tests/cases/eco_short_path.tcl tests/eco/extract.tcl
+test-eco-hold: $(ECO_BASE) flow/eco.tcl tests/cases/eco_short_path.tcl tests/eco/extract.tcl
 	$(call eco_case,tests/cases/eco_short_path.tcl,$(ECO_TEST_DIR)/short_path)
 	$(call eco_field,$(ECO_TEST_DIR)/short_path/09_eco.log,hold_worst_before,$(NEGATIVE))
 	$(call eco_field,$(ECO_TEST_DIR)/short_path/09_eco.log,hold_worst_after,$(NOT_NEGATIVE))
@@ -266,20 +271,27 @@ test-eco-hold: $(ROUTED_DB) flow/eco.tcl tests/cases/eco_short_path.tcl tests/ec
 	$(call eco_field,$(ECO_TEST_DIR)/short_path/09_eco.log,hold_cells,$(COUNT))
 	$(call eco_field,$(ECO_TEST_DIR)/short_path/09_eco.log,router_violations,0)
 
-# the stage must pass a layout that needs nothing on unchanged
-test-eco-no-change: $(ROUTED_DB) flow/eco.tcl
+# the stage must pass a layout that needs nothing on unchanged; its own result is such a layout, whereas the routed
+# layout still has limit violations for the stage to repair
+test-eco-no-change: $(ECO_CLEAN) flow/eco.tcl
 	@mkdir -p $(ECO_TEST_DIR)/no_change
-	FLOW_DIR=$(ECO_TEST_DIR)/no_change FLOW_SDC=$(ECO_SDC) FLOW_FROM=$(ROUTED_DB) $(ECO_SWITCHES) \
+	FLOW_DIR=$(ECO_TEST_DIR)/no_change FLOW_SDC=$(ECO_SDC) FLOW_FROM=$(ECO_CLEAN) $(ECO_SWITCHES) \
 	  $(LAYOUT) flow/eco.tcl > $(ECO_TEST_DIR)/no_change/09_eco.log 2>&1 || { tail -20 $(ECO_TEST_DIR)/no_change/09_eco.log; exit 1; }
 	grep "^eco: summary" $(ECO_TEST_DIR)/no_change/09_eco.log
 	grep -q "^eco: no change$$" $(ECO_TEST_DIR)/no_change/09_eco.log
 	grep -q "^eco: summary resized 0 buffers 0 hold_cells 0 removed 0 moved 0 rerouted 0 " $(ECO_TEST_DIR)/no_change/09_eco.log
-	cmp $(ROUTED_DB) $(ECO_TEST_DIR)/no_change/09_eco.odb
+	cmp $(ECO_CLEAN) $(ECO_TEST_DIR)/no_change/09_eco.odb
 
 gds: $(FINAL_GDS) $(FINAL_PNG)
 
-# fill, the final DEF and netlist, and timing on extracted wires
-$(FINAL_DEF): $(ECO_DB) flow/finish.tcl
+# filler and decap cells, and metal fill, after any ECO
+fill: $(FILL_DB)
+
+$(FILL_DB): $(ECO_DB) flow/fill.tcl flow/fill_procs.tcl flow/fill_rules.json
+	$(call stage,fill,$<)
+
+# the final DEF and netlist, and timing on extracted wires
+$(FINAL_DEF): $(FILL_DB) flow/finish.tcl
 	$(call stage,finish,$<)
 
 $(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
@@ -327,10 +339,20 @@ own-checks: $(FINAL_GDS)
 antenna-strict: $(FINAL_GDS)
 	sh scripts/antenna_strict.sh $(FINAL_GDS) $(BUILD)/antenna
 
-# the kit's density rules on the final GDS (about 15 minutes); the slice has no metal fill, so this fails
-# until the chip's fill is added (integration notes, section Metal fill and density)
+# the kit's density rules on the final GDS (about 15 minutes); TopMetal2's rules fail, since the chip fills it,
+# and are listed apart
 density: $(FINAL_GDS)
 	sh scripts/density.sh $(FINAL_GDS) $(BUILD)/density 4
+
+# the report's reading must fail on a marker of a layer that the slice fills
+test-density:
+	@mkdir -p $(BUILD)/density/slice_marker
+	python3 tests/cases/density_slice_marker.py $(firstword $(wildcard $(BUILD)/density/*_density.lyrdb)) \
+	  $(BUILD)/density/slice_marker/report.lyrdb M2.j
+	! python3 scripts/density_report.py $(BUILD)/density/slice_marker/report.lyrdb 1 \
+	  > $(BUILD)/density/slice_marker/report.log
+	grep "^M2.j: 1 markers$$" $(BUILD)/density/slice_marker/report.log
+	grep "^density markers: 1 on the slice's layers" $(BUILD)/density/slice_marker/report.log
 
 slack: $(FINAL_GDS)
 	$(foreach grade,$(GRADES),timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(TOP)$(GRADE_SUFFIX_$(grade)).toml \
@@ -377,6 +399,90 @@ $(PATHS_DIR)$(GRADE_SUFFIX_$(1))/%.rpt: $(FINAL_DEF) scripts/routed_paths.tcl $(
 	  sta -no_splash -exit scripts/routed_paths.tcl > $$(basename $$@).log 2>&1 || { tail -5 $$(basename $$@).log; exit 1; }
 endef
 $(foreach grade,$(GRADES),$(eval $(call routed_paths,$(grade))))
+
+# the same paths on parasitics from one extraction script, with the fill counted as grounded metal and without it,
+# since the sign-off's extraction passes over fill
+FILL_PATHS_DIR ?= $(BUILD)/fill_paths
+FILL_KINDS := nofill fill
+GROUND_FILL_nofill := 0
+GROUND_FILL_fill := 1
+FILL_PATH_REPORTS := $(foreach kind,$(FILL_KINDS),$(foreach grade,$(GRADES),$(foreach mode,func ring shift,\
+  $(foreach corner,slow fast,$(FILL_PATHS_DIR)/$(kind)$(GRADE_SUFFIX_$(grade))/$(mode).$(corner).rpt))))
+
+.PHONY: fill-timing
+
+$(FLOW_DIR)/10_finish.%.typ.spef $(FLOW_DIR)/10_finish.%.slow.spef $(FLOW_DIR)/10_finish.%.fast.spef &: \
+    $(FINAL_DEF) scripts/fill_parasitics.tcl
+	DEF=$(FINAL_DEF) GROUND_FILL=$(GROUND_FILL_$*) SPEF=$(FLOW_DIR)/10_finish.$* \
+	  openroad -no_splash -threads 1 -exit scripts/fill_parasitics.tcl > $(FLOW_DIR)/10_finish.$*.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/10_finish.$*.log; exit 1; }
+
+define fill_paths
+$(FILL_PATHS_DIR)/$(2)$(GRADE_SUFFIX_$(1))/%.rpt: $(FLOW_DIR)/10_finish.$(2).slow.spef scripts/routed_paths.tcl $(MODE_SDCS)
+	@mkdir -p $$(@D)
+	NETLIST=$(FLOW_DIR)/10_finish.v SPEF=$(FLOW_DIR)/10_finish.$(2).$$(word 2,$$(subst ., ,$$*)).spef \
+	  CORNER=$$(word 2,$$(subst ., ,$$*)) MODE=$$(word 1,$$(subst ., ,$$*)) PERIOD=$(GRADE_PERIOD_$(1)) OUT=$$@ \
+	  sta -no_splash -exit scripts/routed_paths.tcl > $$(basename $$@).log 2>&1 || { tail -5 $$(basename $$@).log; exit 1; }
+endef
+$(foreach kind,$(FILL_KINDS),$(foreach grade,$(GRADES),$(eval $(call fill_paths,$(grade),$(kind)))))
+
+# worst slack of each grade, mode and corner (setup at the slow corner, hold at the fast one), without and with fill
+fill-timing: $(FILL_PATH_REPORTS)
+	@printf "%-6s %-6s %-5s %10s %10s %10s\n" grade mode corner "no fill" fill change
+	@for grade in $(GRADES); do for mode in func ring shift; do for corner in slow fast; do \
+	  suffix=$$(test $$grade = 133 || echo _$$grade); \
+	  without=$$(awk '$$1 == "all" { print $$2 }' $(FILL_PATHS_DIR)/nofill$$suffix/$$mode.$$corner.rpt); \
+	  with=$$(awk '$$1 == "all" { print $$2 }' $(FILL_PATHS_DIR)/fill$$suffix/$$mode.$$corner.rpt); \
+	  test -n "$$without" -a -n "$$with" || { echo "fill-timing: no worst path for $$grade $$mode $$corner"; exit 1; }; \
+	  awk -v g=$$grade -v m=$$mode -v c=$$corner -v a=$$without -v b=$$with \
+	    'BEGIN { printf "%-6s %-6s %-5s %10.3f %10.3f %10.3f\n", g, m, c, a, b, b - a; if (b < 0) exit 1 }' || exit 1; \
+	done; done; done
+
+# supply power and current of the final layout at each grade and corner, vectorless and with the workload's
+# activity, against the current for which the straps are sized
+CURRENT_DIR ?= $(BUILD)/current_bound
+CURRENT_BOUND_MA ?= 200
+CURRENT_CORNERS := typ slow fast
+CURRENT_NETLIST ?= $(FLOW_DIR)/10_finish.v
+# parasitics with the fill counted as grounded metal
+CURRENT_SPEF_typ ?= $(FLOW_DIR)/10_finish.fill.typ.spef
+CURRENT_SPEF_slow ?= $(FLOW_DIR)/10_finish.fill.slow.spef
+CURRENT_SPEF_fast ?= $(FLOW_DIR)/10_finish.fill.fast.spef
+# the workload's activity at each grade, as the power check of that grade's sign-off run (make signoff) leaves it
+ACTIVITY_133 ?= $(BUILD)/signoff/$(TOP)/activity/activity.tcl
+ACTIVITY_150 ?= $(BUILD)/signoff/$(TOP)_150/activity/activity.tcl
+CURRENT_ROWS := $(foreach grade,$(GRADES),$(foreach corner,$(CURRENT_CORNERS),\
+  $(foreach kind,vectorless workload,$(CURRENT_DIR)/$(grade).$(corner).$(kind).row)))
+
+.PHONY: current-bound test-current-bound
+
+# one session a row, so make -j 4 runs four of the twelve side by side
+current-bound: $(CURRENT_ROWS) scripts/current_bound_table.tcl
+	tclsh scripts/current_bound_table.tcl $(CURRENT_DIR) $(CURRENT_BOUND_MA) $(GRADES)
+
+define current_row
+$(foreach corner,$(CURRENT_CORNERS),$(CURRENT_DIR)/$(1).$(corner).$(2).row): \
+  $(CURRENT_DIR)/$(1).%.$(2).row: $(FLOW_DIR)/10_finish.fill.typ.spef scripts/current_bound.tcl constraints/$(TOP).ring.sdc $(3)
+	@mkdir -p $$(@D)
+	rm -f $$@
+	NETLIST=$(CURRENT_NETLIST) SPEF=$$(CURRENT_SPEF_$$*) CORNER=$$* PERIOD=$(GRADE_PERIOD_$(1)) KIND=$(2) GRADE=$(1) \
+	  $(if $(3),ACTIVITY=$(3)) OUT=$$@ sta -no_splash -exit scripts/current_bound.tcl > $$(basename $$@).log 2>&1 \
+	  || { tail -5 $$(basename $$@).log; exit 1; }
+endef
+$(foreach grade,$(GRADES),$(eval $(call current_row,$(grade),vectorless,)))
+$(foreach grade,$(GRADES),$(eval $(call current_row,$(grade),workload,$(ACTIVITY_$(grade)))))
+
+# the estimate must stop on an activity that covers a few pins only, and on a missing row
+test-current-bound: $(FLOW_DIR)/10_finish.fill.typ.spef $(ACTIVITY_133)
+	@mkdir -p $(CURRENT_DIR)/test
+	head -n 1000 $(ACTIVITY_133) > $(CURRENT_DIR)/test/short_activity.tcl
+	! NETLIST=$(CURRENT_NETLIST) SPEF=$(CURRENT_SPEF_typ) CORNER=typ PERIOD=$(GRADE_PERIOD_133) KIND=workload \
+	  GRADE=133 ACTIVITY=$(CURRENT_DIR)/test/short_activity.tcl OUT=$(CURRENT_DIR)/test/short_activity.row \
+	  sta -no_splash -exit scripts/current_bound.tcl > $(CURRENT_DIR)/test/short_activity.log 2>&1
+	grep "^Error: .*fewer than 95% of the pins" $(CURRENT_DIR)/test/short_activity.log
+	test ! -e $(CURRENT_DIR)/test/short_activity.row
+	! tclsh scripts/current_bound_table.tcl $(CURRENT_DIR)/test 200 133 > $(CURRENT_DIR)/test/missing_row.log 2>&1
+	grep "missing figure: .*133.typ.vectorless.row" $(CURRENT_DIR)/test/missing_row.log
 
 # rec_valid must fall within RESET_OUTPUT_NS of core_rst_n at the slow corner
 RESET_OUTPUT_NS ?= 7.5

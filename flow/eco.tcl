@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/fill_procs.tcl
 set start_time [clock seconds]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 
@@ -228,6 +229,15 @@ if {![dict get $needed limits] && ![dict get $needed setup] && ![dict get $neede
   pass_through
 }
 
+# a filled layout gives up its fill and filler cells for the edits and gets them back once routed, so that the
+# fill changes only round the new wires and cells
+set filled [expr {[llength [$block getFills]] > 0}]
+if {$filled} {
+  set fill_before [fill_shapes]
+  remove_metal_fill
+  remove_fillers
+}
+
 set cells_before [cell_snapshot]
 set router_violations 0
 
@@ -371,6 +381,20 @@ set drc_file [open $flow_dir/09_eco.drc.rpt]
 incr router_violations [regexp -all -line {^\s*violation type} [read $drc_file]]
 close $drc_file
 set antenna_violations [check_antennas -report_file $flow_dir/09_eco.antenna.rpt]
+if {$filled} {
+  place_fill_cells 09_eco
+  place_metal_fill
+  set kept 0
+  set before_shapes [dict create]
+  foreach shape $fill_before { dict set before_shapes $shape 1 }
+  set fill_after [fill_shapes]
+  foreach shape $fill_after {
+    if {[dict exists $before_shapes $shape]} { incr kept }
+  }
+  puts [format "eco: fill %d shapes kept, %d removed, %d added" $kept [expr {[llength $fill_before] - $kept}] \
+    [expr {[llength $fill_after] - $kept}]]
+  incr router_violations [llength [router_markers $flow_dir/09_eco.fill.drc.rpt]]
+}
 save_stage 09_eco
 
 extract_routed 09_eco_after

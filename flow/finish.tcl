@@ -2,9 +2,6 @@ set ::clock_tree_built 1
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 
-# fill cells alone, since decap cells break rule M1.b
-filler_placement $fill_masters
-global_connect
 check_placement -verbose
 
 # each port's net takes the port's name, because the netlist writer otherwise joins a port to a repair

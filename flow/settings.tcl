@@ -77,6 +77,11 @@ set droute_time_limit 3000
 
 # finishing
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
+
+# metal fill, um kept clear round the SRAMs below Metal5 and round each signal pin
+set fill_sram_margin 1.0
+set fill_pin_margin 2.0
 
 # chip's TopMetal2 grid, as the drop analysis assumes it: horizontal straps at the largest pitch that the slice
 # accepts, VDD a whole pitch above the south edge and VSS half a pitch, so that VDD has the longest one-sided run

@@ -71,8 +71,8 @@ proc cover {die holes} {
 
 if {[info exists ::env(VIEW_LEF)]} {
   # abstract
-  # TopMetal1 holds only the supply straps, which are the supply pins that the chip's TopMetal2 grid lands on.
-  # The session stops if any TopMetal1 shape reaches past a pin.
+  # TopMetal1 holds the supply straps, which are the supply pins that the chip's TopMetal2 grid lands on, and
+  # fill. The session stops if any TopMetal1 wire reaches past a pin.
   set top_metal [[ord::get_db_tech] findLayer TopMetal1]
   foreach net [$block getNets] {
     if {![$net isSpecial]} continue
@@ -111,12 +111,12 @@ if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef $::env(VIEW_LEF)
 
   # obstructions
-  # The chip may not route over the slice below TopMetal1, so Metal1 to Metal5 are covered whole. Each signal pin
-  # is left open by its layer's spacing on every side, so that a wire on the pin keeps its distance from them.
-  set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+  # The chip may not route over the slice below TopMetal2, so Metal1 to TopMetal1 are covered whole, since the
+  # slice's fill lies on each of them. Each pin is left open by its layer's spacing on every side, so that a wire
+  # or via on the pin keeps its distance from them.
+  set obstructed_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
   set openings {}
   foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         set layer [$box getTechLayer]
@@ -129,7 +129,7 @@ if {[info exists ::env(VIEW_LEF)]} {
   }
 
   set obstructions "  OBS\n"
-  foreach layer $signal_layers {
+  foreach layer $obstructed_layers {
     append obstructions "    LAYER $layer ;\n"
     set holes [expr {[dict exists $openings $layer] ? [dict get $openings $layer] : {}}]
     foreach rect [cover $die $holes] {

@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set abstract [[ord::get_db] findMaster [$block getName]]
-set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set obstructed_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set failures 0
 proc result {name ok text} {
   puts [format "%-5s %-12s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]
@@ -151,7 +151,7 @@ result supplies [expr {![llength $problems]}] [join [concat \
   [lmap {name supply} $lef_supplies { format "%s %s %d shapes" $name [lindex $supply 0] [llength [lindex $supply 1]] }] \
   $problems] {, }]
 
-# obstructions: Metal1 to Metal5 covered except within the layer's spacing of a signal pin, and no pin covered
+# obstructions: Metal1 to TopMetal1 covered except within the layer's spacing of a pin, and no pin covered
 set obstructions {}
 foreach box [$abstract getObstructions] {
   dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -160,11 +160,11 @@ set problems {}
 set outline [list 0 0 [$die dx] [$die dy]]
 set full [union_area [list $outline]]
 foreach layer [dict keys $obstructions] {
-  if {$layer ni $signal_layers} {
+  if {$layer ni $obstructed_layers} {
     lappend problems "obstruction on $layer"
   }
 }
-foreach layer $signal_layers {
+foreach layer $obstructed_layers {
   if {![dict exists $obstructions $layer]} {
     lappend problems "$layer open"
     continue
@@ -174,7 +174,7 @@ foreach layer $signal_layers {
   set openings {}
   set pin_area 0
   set pin_rects {}
-  dict for {name shapes} $def_pins {
+  dict for {name shapes} [dict merge $def_pins [dict map {name supply} $def_supplies { lindex $supply 1 }]] {
     foreach shape $shapes {
       lassign $shape pin_layer x0 y0 x1 y1
       if {$pin_layer ne $layer} continue

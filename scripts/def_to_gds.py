@@ -34,6 +34,14 @@ layout = db.Layout()
 layout.read(sys.argv[1], options)
 top_index = layout.cell(top).cell_index()
 
+# the reader puts the DEF's fill into a cell of its own, and fill belongs in the top cell
+fill_cell = layout.cell(top + "_DEF_FILL")
+if fill_cell is not None:
+    for instance in list(layout.cell(top).each_inst()):
+        if instance.cell_index == fill_cell.cell_index():
+            instance.flatten()
+    layout.delete_cell(fill_cell.cell_index())
+
 # cells keep their names but take their shapes from the library layouts
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):

@@ -5,6 +5,14 @@ set corners {slow fast}
 source [file dirname [info script]]/../../flow/setup.tcl
 source [file dirname [info script]]/../eco/extract.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+# a filled layout gives up its fill and filler cells for the damage, as the ECO stage does for its edits, and
+# gets them back before it is written, so that the stage meets a filled layout
+source [file dirname [info script]]/../../flow/fill_procs.tcl
+set filled [expr {[llength [$block getFills]] > 0}]
+if {$filled} {
+  remove_metal_fill
+  remove_fillers
+}
 extract_routed 09_damage_before
 report_worst_slack -min
 global_route -start_incremental
@@ -56,4 +64,8 @@ extract_routed 09_damage_after
 report_worst_slack -min
 report_worst_slack -max
 report_checks -path_delay min -to [get_cells $register] -format end
+if {$filled} {
+  place_fill_cells 09_damaged
+  place_metal_fill
+}
 write_db $flow_dir/09_damaged.odb
