@@ -257,7 +257,9 @@ Release 1.0's layout drew 8.62 mW at 133 MHz, with 0.15% on VDD and 0.10% on VSS
 Metal fill and density
 ----------------------
 
-The GDS has no metal fill beyond the standard-cell fillers. The kit's density rules, run on the GDS of releases 1.1 and 1.2 by ``make density`` (runs release-1.1 and release-1.2, with equal figures), fail every minimum: the slice's densities are
+The slice is delivered filled on every layer that it owns: Activ and GatPoly, Metal1 to Metal5 and TopMetal1 (specification, section Metal fill). The metal fill is in the final DEF and the GDS (datatype 22 of each layer), and the Activ comes from decap cells in place of most filler cells. The slice uses no TopMetal2, and its density there is 0%, so the chip must fill TopMetal2 over the slice to the kit's rules, together with its own straps there (section Power), which must keep 3.0 um from its TopMetal2 fill (TM2Fil.c). The chip's own fill must not enter the slice's outline on any layer from Activ to TopMetal1. The abstract obstructs Metal1 to TopMetal1 over the whole outline, apart from the pins, for that reason. The slice keeps its fill 0.5 um inside the outline on Metal1 to Metal5 and 3.2 um on TopMetal1, and 2.0 um from each signal pin on Metal1 to Metal5.
+
+The kit's density deck (``make density``, run release-1.3) gives on the slice's GDS alone:
 
 .. list-table::
    :header-rows: 1
@@ -265,36 +267,36 @@ The GDS has no metal fill beyond the standard-cell fillers. The kit's density ru
 
    * - layer
      - density
-     - kit's window
+     - kit's limits
    * - Activ
-     - 34.3%
-     - 35 to 55%
+     - 38.6%
+     - 35 to 55%, 25 to 65% in each 800 um window
    * - GatPoly
-     - 24.2%
+     - 24.6%
      - at least 15%
    * - Metal1
-     - 26.5%
-     - 35 to 60%
+     - 40.5%
+     - 35 to 60%, 25 to 75% in each 800 um window
    * - Metal2
-     - 11.0%
-     - 35 to 60%
+     - 36.0%
+     - 35 to 60%, 25 to 75% in each 800 um window
    * - Metal3
-     - 15.7%
-     - 35 to 60%
+     - 36.0%
+     - 35 to 60%, 25 to 75% in each 800 um window
    * - Metal4
-     - 13.1%
-     - 35 to 60%
+     - 42.4%
+     - 35 to 60%, 25 to 75% in each 800 um window
    * - Metal5
-     - 13.6%
-     - 35 to 60%
+     - 44.6%
+     - 35 to 60%, 25 to 75% in each 800 um window
    * - TopMetal1
-     - 2.2%
+     - 41.6%
      - 25 to 70%
    * - TopMetal2
      - 0%
-     - 25 to 70%
+     - 25 to 70%, the chip's layer
 
-and the fill rules in windows (AFil.g, M2Fil.h to M5Fil.h) fail as well. The chip must add fill on Metal1 to Metal5 and TopMetal1 over the slice, outside the SRAMs, to the kit's density rules, and check density with the slice in place. The fill must respect the abstract's obstructions only as far as the kit's rules for fill next to drawn metal require, since the obstructions stand for the slice's own wiring.
+Every rule of the slice's layers passes, global and in windows. TopMetal2's minimum (TM2.c) fails on the slice alone and is the chip's to meet. The sign-off's extraction passes over fill, so its timing and power are those of the layout without fill. The project's own extraction with each fill shape counted as grounded metal, in every mode and at both corners of both grades, is given in section Speed grades.
 
 Latency and event spacing
 -------------------------

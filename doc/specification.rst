@@ -733,6 +733,86 @@ The drop therefore sets neither the width nor the pitch, and both are taken as s
 
 In run fixed-outline the sustained workload drew 8.62 mW, and the drop was 1.78 mV (0.15%) on VDD and 1.18 mV (0.10%) on VSS, with at most 0.06 mV at the SRAMs' supply pins. The table's even current density misses where the worst VDD point lies, at a cluster of clock tree buffers near (1129, 1081) um, where one rail carries up to 69 uA from the stacks 200 um apart. Those buffers toggle at the clock rate in the workload already, so at the current bound the drop grows by about the 5.2 mV of the table, to about 0.6%, within the slice's 1%.
 
-At 150 MHz every switching current rises by the ratio of the clock rates, 7.5 / 6.666 = 1.125, and leakage stays. The vectorless bound becomes about 216 mW, 180 mA, still below the 200 mA for which the straps are sized, so the width and pitch stand for both speed grades, and the table's drops at the bound hold as they are. The sustained workload at 150 MHz is given with its drop in the integration notes (section Power).
+The bound was estimated again on the filled layout of release 1.3 (``make current-bound``, run release-1.3), with the same activity, the parasitics of the fill counted as grounded metal, and each corner's own libraries. The current is the power over that corner's supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - vectorless bound
+     - typical (1.2 V)
+     - slow (1.08 V)
+     - fast (1.32 V)
+   * - 133 MHz
+     - 207 mW, 173 mA
+     - 189 mW, 175 mA
+     - 255 mW, 193 mA
+   * - 150 MHz
+     - 233 mW, 194 mA
+     - 212 mW, 197 mA
+     - 287 mW, 217 mA
+
+The fast corner draws the most, because the switching energy grows with the supply, and leakage is small at every corner. At 150 MHz and the fast corner the bound exceeds the 200 mA for which the straps are sized by 9%. At 217 mA the table's drop grows in proportion to 5.6 mV (0.47%), within the slice's 12 mV, and the busiest crossing carries 5.4 mA, within the 10 mA of one TopVia2 cut, so the width and pitch stand for both grades. The sustained workload draws 7 to 9 mA at every corner and grade (integration notes, section Power).
 
 The first set lies west of ``u_param_sram0``, because the rows between the core's west edge and that SRAM's halo reach no other strap. The rows in the gap between the two parameter SRAMs reach no set either, so the power grid adds one short pair of straps over them (VDD at x = 868.0 um and VSS at 890.8 um). The pair runs down to the first full-width rows below the SRAMs' halos and is fed through their via stacks, so the chip need not connect it.
+
+Metal fill
+----------
+
+The slice is filled on every layer that it owns, so that the chip can take it as a finished block and never fills inside its outline. These are the device layers Activ and GatPoly, the signal layers Metal1 to Metal5 and TopMetal1, which carries the grid. TopMetal2 belongs to the chip, which fills it over the slice as over the rest of the die. Fill is added by its own flow stage after routing and after any ECO, from the routed database. The cells come first, then the metal shapes, which are written into the database and the final DEF and so into the GDS. The stage reads only committed files and gives the same result at its pinned thread count.
+
+Activ and GatPoly
+~~~~~~~~~~~~~~~~~
+
+Fill shapes on a device layer may not lie over a cell, and the rows cover the core. Outside the cells there remain the die margin (4.8 um east and west, 3.78 um north and south), the 10 um halos round the SRAMs and the channels between the weight SRAMs. After the kit's spacings of Activ fill to Activ (0.42 um, AFil.c1), to GatPoly and Cont (1.1 um, AFil.c) and to NWell (1.0 um, AFil.d), these leave 69,200 um2, and squares of 3.4 um at a 5.0 um pitch in them hold 14,400 um2, 0.50% of the outline (run record release-1.3, section Fill trials). The unfilled slice has 34.25% Activ, 0.75% short of the kit's minimum, so shapes outside the cells cannot close the gap.
+
+The Activ comes instead from decap cells, which hold more Activ for their width than the filler cells do (1.89 um2 of Activ for each um of row in ``sg13g2_decap_8``, against 1.39 in ``sg13g2_fill_8``). After the filler cells are placed, every ``sg13g2_fill_8`` becomes an ``sg13g2_decap_8`` with an ``sg13g2_fill_1`` beside it, and every ``sg13g2_fill_4`` becomes an ``sg13g2_decap_4``. A decap cell's Metal1 can break spacing to a wire that the router laid over a filler cell, so the router's checker judges the filled rows, and each decap cell inside one of its markers goes back to filler cells, for up to three rounds. The decap cells also add capacitance between the rails. GatPoly lies at 24.6% with the decap cells, above the kit's 15%, and gets no fill shapes.
+
+Metal fill
+~~~~~~~~~~
+
+The metal fill consists of rectangles, long along the layer's routing direction where a gap allows. They are placed in free space over the whole outline, largest first, so that the rows of 5 um squares in open areas give way to narrower shapes in the gaps between wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 16 16 16
+
+   * - layer
+     - shapes (um, along x by along y)
+     - to fill
+     - to other metal
+     - to outline
+   * - Metal1
+     - 5 x 2, 2 x 2, 1 x 1
+     - 0.6 um
+     - 0.6 um
+     - 0.5 um
+   * - Metal2, Metal4
+     - 5 to 1 x 5, 5 to 1 x 2, 1 x 1
+     - 0.6 um
+     - 0.6 um
+     - 0.5 um
+   * - Metal3, Metal5
+     - 5 x 5 to 1, 2 x 5 to 1, 1 x 1
+     - 0.6 um
+     - 0.6 um
+     - 0.5 um
+   * - TopMetal1
+     - 5 x 10
+     - 3.2 um
+     - 3.2 um
+     - 3.2 um
+
+The kit limits a fill shape to 5 um on Metal1 to Metal5 (MFil.a2) and to 10 um on TopMetal1 (TM1Fil.a1), and sets its spacing to drawn metal at 0.42 um (MFil.c) and 3.0 um (TM1Fil.c). The spacing to signal wires, pins and supply straps is 0.6 um on Metal1 to Metal5. At the rule's 0.42 um a fill shape beside a wire would couple to it with about half the capacitance of a neighbouring wire at the minimum pitch, and at 0.6 um with about a third. A wider spacing costs density where the wires are dense. At 1.0 um, Metal2 and Metal3 reached only 28% and 30% of the outline in a trial, below the kit's 35% (run record release-1.3, section Fill trials). Metal1 is filled between the rails over the filler cells, where the shapes are 2 um high. The shapes keep 0.5 um from the outline, so that a wire of the chip along the slice's edge keeps more than the rule's spacing from them.
+
+No fill is placed in these areas:
+
+- inside each SRAM on Metal1 to Metal4, and within 1.0 um of its outline, because the SRAM's own wiring lies under obstructions that cover it only in part (Metal5 and TopMetal1 over the SRAMs are filled, since the SRAMs use neither);
+- within 2.0 um of a signal pin on Metal1 to Metal5, so that the chip's wire can reach the pin from any side;
+- on Activ and GatPoly outside the cells.
+
+The slice aims at the kit's density limits on each layer: at least 35% and at most 60% of the outline on Metal1 to Metal5, with 25% to 75% in every window of 800 by 800 um; 25% to 70% on TopMetal1; 35% to 55% on Activ, with 25% to 65% in every window; and at least 15% on GatPoly. The densities of the released layout are in the integration notes (section Metal fill and density).
+
+An ECO on a filled layout removes the fill and the filler and decap cells first, makes its edits and routes them, and then adds the cells and the fill again by the same procedures. The fill is placed region by region, so it changes only near the new wires and cells.
+
+The sign-off's extraction passes over the fill. The project's own extraction therefore runs beside it with each fill shape taken as a wire of VSS, which couples more than floating fill does, and times every mode and corner of both grades on those parasitics as well.
