@@ -409,7 +409,7 @@ GROUND_FILL_fill := 1
 FILL_PATH_REPORTS := $(foreach kind,$(FILL_KINDS),$(foreach grade,$(GRADES),$(foreach mode,func ring shift,\
   $(foreach corner,slow fast,$(FILL_PATHS_DIR)/$(kind)$(GRADE_SUFFIX_$(grade))/$(mode).$(corner).rpt))))
 
-.PHONY: fill-timing
+.PHONY: fill-timing test-fill-timing
 
 $(FLOW_DIR)/10_finish.%.typ.spef $(FLOW_DIR)/10_finish.%.slow.spef $(FLOW_DIR)/10_finish.%.fast.spef &: \
     $(FINAL_DEF) scripts/fill_parasitics.tcl
@@ -427,16 +427,19 @@ endef
 $(foreach kind,$(FILL_KINDS),$(foreach grade,$(GRADES),$(eval $(call fill_paths,$(grade),$(kind)))))
 
 # worst slack of each grade, mode and corner (setup at the slow corner, hold at the fast one), without and with fill
-fill-timing: $(FILL_PATH_REPORTS)
-	@printf "%-6s %-6s %-5s %10s %10s %10s\n" grade mode corner "no fill" fill change
-	@for grade in $(GRADES); do for mode in func ring shift; do for corner in slow fast; do \
-	  suffix=$$(test $$grade = 133 || echo _$$grade); \
-	  without=$$(awk '$$1 == "all" { print $$2 }' $(FILL_PATHS_DIR)/nofill$$suffix/$$mode.$$corner.rpt); \
-	  with=$$(awk '$$1 == "all" { print $$2 }' $(FILL_PATHS_DIR)/fill$$suffix/$$mode.$$corner.rpt); \
-	  test -n "$$without" -a -n "$$with" || { echo "fill-timing: no worst path for $$grade $$mode $$corner"; exit 1; }; \
-	  awk -v g=$$grade -v m=$$mode -v c=$$corner -v a=$$without -v b=$$with \
-	    'BEGIN { printf "%-6s %-6s %-5s %10.3f %10.3f %10.3f\n", g, m, c, a, b, b - a; if (b < 0) exit 1 }' || exit 1; \
-	done; done; done
+fill-timing: $(FILL_PATH_REPORTS) scripts/fill_timing_table.sh
+	sh scripts/fill_timing_table.sh $(FILL_PATHS_DIR)
+
+# the table must fail on a grade that misses with the fill, and on a missing report
+test-fill-timing: $(FILL_PATH_REPORTS) scripts/fill_timing_table.sh
+	rm -rf $(FILL_PATHS_DIR)/test && mkdir -p $(FILL_PATHS_DIR)/test
+	cp -r $(foreach kind,$(FILL_KINDS),$(foreach grade,$(GRADES),$(FILL_PATHS_DIR)/$(kind)$(GRADE_SUFFIX_$(grade)))) \
+	  $(FILL_PATHS_DIR)/test/
+	sed -i 's/^all \( *\)[0-9.]* ns/all \1-0.010 ns/' $(FILL_PATHS_DIR)/test/fill_150/func.slow.rpt
+	rm $(FILL_PATHS_DIR)/test/nofill/ring.fast.rpt
+	! sh scripts/fill_timing_table.sh $(FILL_PATHS_DIR)/test > $(FILL_PATHS_DIR)/test/table.log
+	grep "^FAIL fill timing: 150 MHz func slow misses by 0.010 ns with the fill" $(FILL_PATHS_DIR)/test/table.log
+	grep "^FAIL fill timing: no worst path for 133 ring fast" $(FILL_PATHS_DIR)/test/table.log
 
 # supply power and current of the final layout at each grade and corner, vectorless and with the workload's
 # activity, against the current for which the straps are sized
