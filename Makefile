@@ -253,7 +253,9 @@ test-eco: $(ECO_BASE) flow/eco.tcl tests/cases/eco_slow_path.tcl tests/eco/extra
 	! grep "^eco:" $(ECO_TEST_DIR)/truncated/09_eco.log
 	test ! -e $(ECO_TEST_DIR)/truncated/09_eco.odb
 
-# the stage must buffer a setup path whose driver was given a far load, which sizing alone cannot mend
+# the stage must buffer a setup path whose driver was given a far load, which sizing alone cannot mend; limit
+# repair is left out, because its slew buffers on the long wire would otherwise mend the path before setup repair
+test-eco-buffer: ECO_REPAIRS = setup hold
 test-eco-buffer: $(ECO_BASE) flow/eco.tcl tests/cases/eco_far_load.tcl tests/eco/extract.tcl
 	$(call eco_case,tests/cases/eco_far_load.tcl,$(ECO_TEST_DIR)/far_load)
 	$(call eco_field,$(ECO_TEST_DIR)/far_load/09_eco.log,setup_worst_before,$(NEGATIVE))

@@ -1,5 +1,5 @@
-# the routed layout with one side load of a net of its worst core_clk setup path moved 800 um away and routed
-# again, so that the driver sees a long wire which sizing alone cannot drive in time
+# the routed layout with one side load of a net of a worst core_clk setup path moved 1200 um away and routed
+# again, so that a driver that has no stronger size sees a long wire
 set ::clock_tree_built 1
 set corners {slow fast}
 source [file dirname [info script]]/../../flow/setup.tcl
@@ -17,34 +17,67 @@ extract_routed 09_damage_before
 report_worst_slack -max
 global_route -start_incremental
 
-# the net of the worst path with the most loads off the path that are plain logic
-set path_end [lindex [find_timing_paths -path_delay max -path_group core_clk -scenes slow] 0]
-set on_path {}
-foreach pin [[$path_end path] pins] {
-  dict set on_path [get_full_name [get_cells -of_objects $pin]] 1
-}
-set side_loads {}
-foreach pin [[$path_end path] pins] {
-  if {[get_property $pin is_clock] || [get_property $pin direction] ne "output"} continue
-  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-  if {$net eq "NULL"} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [dict exists $on_path [$inst getName]]} continue
-    if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-    lappend loads $inst
-  }
-  if {[llength $loads] > [llength $side_loads]} {
-    set damaged_net $net
-    set side_loads $loads
-  }
-}
-if {![llength $side_loads]} { error "damage: no net of the worst path has a side load" }
+# the load is logic whose own paths keep slack to spare, so that it stays off every failing path and the stage's
+# stray step leaves it where it stands. It has drive 2 or more because a weaker load breaks the slew limit on its
+# own wire back, which limit repair would buffer before setup repair runs.
+set path_count 200
+set load_reserve 1.0
 
-# the first side load towards the farther side of the core, legalized with the rest of the layout locked
-set load [lindex $side_loads 0]
-set distance 800.0
+proc strongest_size {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]} { return 0 }
+  foreach stronger {16 8 4 3 2} {
+    if {[[ord::get_db] findMaster ${family}_$stronger] ne "NULL"} { return $stronger }
+  }
+  return $size
+}
+
+proc output_slack {inst} {
+  set slack 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [get_full_name [get_cells [$inst getName]]]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  return $slack
+}
+
+# of the worst core_clk setup paths, the first with such a net
+set load ""
+foreach path_end [find_timing_paths -path_delay max -path_group core_clk -scenes slow \
+    -group_path_count $path_count -endpoint_path_count 1] {
+  set on_path {}
+  foreach pin [[$path_end path] pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL"} { dict set on_path [$inst getName] 1 }
+  }
+  foreach pin [[$path_end path] pins] {
+    if {[sta::is_clock $pin] || [get_property $pin direction] ne "output"} continue
+    set driver [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$driver eq "NULL" || $net eq "NULL" || [$driver isDoNotTouch]} continue
+    set master [[$driver getMaster] getName]
+    if {![regexp {_([0-9]+)$} $master -> size] || [strongest_size $master] > $size} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $on_path [$inst getName]]} continue
+      if {[$inst isDoNotTouch] || [$inst isFixed] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      if {![regexp {_([0-9]+)$} [[$inst getMaster] getName] -> load_size] || $load_size < 2} continue
+      if {[output_slack $inst] < $load_reserve} continue
+      set damaged_net $net
+      set load $inst
+      break
+    }
+    if {$load ne ""} break
+  }
+  if {$load ne ""} break
+}
+if {$load eq ""} { error "damage: no net of the $path_count worst core_clk paths fits" }
+puts [format "damage: path to %s, slack %.3f ns, driver %s %s on %s" [get_full_name [$path_end pin]] \
+  [sta::time_sta_ui [$path_end slack]] [$driver getName] [[$driver getMaster] getName] [$damaged_net getName]]
+
+# the load towards the farther side of the core, legalized with the rest of the layout locked
+set distance 1200.0
 set core [$block getCoreArea]
 lassign [$load getLocation] x y
 if {$x - [$core xMin] > [$core xMax] - $x} {
@@ -63,9 +96,8 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 lassign [$load getLocation] moved_x moved_y
-puts [format "damage: %s %s on %s moved from %.1f %.1f to %.1f %.1f" [$load getName] [[$load getMaster] getName] \
-  [$damaged_net getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-  [expr {$moved_x / double($dbu)}] [expr {$moved_y / double($dbu)}]]
+puts [format "damage: %s %s moved from %.1f %.1f to %.1f %.1f" [$load getName] [[$load getMaster] getName] \
+  [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$moved_x / double($dbu)}] [expr {$moved_y / double($dbu)}]]
 
 # the nets of the moved cell are routed again
 set nets 0
