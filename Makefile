@@ -305,14 +305,20 @@ $(FINAL_PNG): $(FINAL_DEF) scripts/layout_image.tcl
 	  > $(FLOW_DIR)/10_finish.png.log 2>&1 || { tail -20 $(FLOW_DIR)/10_finish.png.log; exit 1; }
 
 # sign-off of the routed layout at each grade, every check, and the timing checks alone between layouts
-# both grades run side by side, with the project's own checks beside them; each run rewrites only its own rows
-# of runs/signoff.csv, when it ends, and only SIGNOFF PASS from both ends the target without an error
+# the grades run one after the other, with the project's own checks beside the first: two whole runs side by side
+# on the filled layout took more than the machine's 47 GB, and the kernel stopped one of them each time it was tried
+# (SIGNOFF_SIDE_BY_SIDE=1 runs them side by side where memory allows); each run rewrites only its own rows of
+# runs/signoff.csv, when it ends, and only SIGNOFF PASS from both ends the target without an error
+SIGNOFF_SIDE_BY_SIDE ?= 0
 signoff: $(FINAL_GDS) $(FINAL_PNG)
 	@mkdir -p $(BUILD)/signoff
-	for config in $(CONFIGS); do \
-	  timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$$config.toml --record --out $(BUILD)/signoff/$$config \
-	    > $(BUILD)/signoff/$$config.log 2>&1 & \
-	done; \
+	run_grade() { timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$$1.toml --record --out $(BUILD)/signoff/$$1 \
+	  > $(BUILD)/signoff/$$1.log 2>&1; }; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	  for config in $(CONFIGS); do run_grade $$config & done; \
+	else \
+	  ( for config in $(CONFIGS); do run_grade $$config; done ) & \
+	fi; \
 	$(MAKE) --no-print-directory own-checks; status=$$?; wait; \
 	for config in $(CONFIGS); do \
 	  echo "$$config: $$(tail -n 1 $(BUILD)/signoff/$$config.log)"; \
@@ -320,7 +326,7 @@ signoff: $(FINAL_GDS) $(FINAL_PNG)
 	done; \
 	exit $$status
 
-# the project's own checks of the routed layout, which make signoff runs beside the sign-off of both grades;
+# the project's own checks of the routed layout, which make signoff runs beside the sign-off;
 # every check runs, and the target fails if any failed
 OWN_CHECKS := check-final check-power-sources scan-sim scan-sim-final reset-sim prove-mutant paths check-reset-output
 
