@@ -11,7 +11,7 @@ The slice is a rectangle of 2393.28 x 1198.26 um (2,867,772 um2), its long side 
 Speed grades
 ------------
 
-The slice comes in two speed grades, 133 MHz (``core_clk`` at 7.5 ns) and 150 MHz (6.666 ns), which are the same layout and the same views. The chip picks a grade by the period at which it clocks ``core_clk`` and by the chip SDC files that it reads. Release 1.2 signs off both grades on the GDS of release 1.1 (SIGNOFF PASS for each, also with ``--release``, run record release-1.2), so the chip team may order either. Release 1.1 signed off the 133 MHz grade alone.
+The slice comes in two speed grades, 133 MHz (``core_clk`` at 7.5 ns) and 150 MHz (6.666 ns), which are the same layout and the same views. The chip picks a grade by the period at which it clocks ``core_clk`` and by the chip SDC files that it reads. Release 1.3 signs off both grades on one filled GDS (SIGNOFF PASS for each, also with ``--release``, run record release-1.3), so the chip team may order either. Its layout is that of releases 1.1 and 1.2 with decap cells in place of most filler cells and with metal fill (section Metal fill and density). Release 1.2 signed off both grades on the same layout without fill, and release 1.1 the 133 MHz grade alone.
 
 Each grade is signed off at the kit's corners below and nowhere else. Setup, transitions and capacitances hold at the slow corner, hold at the slow and the fast corner, and power and drop are given at the typical corner. A chip that runs the slice outside 1.08 to 1.32 V or outside -40 to 125 C runs it where neither grade is signed off.
 
@@ -37,6 +37,9 @@ Each grade is signed off at the kit's corners below and nowhere else. Setup, tra
    * - hold, fast corner (1.32 V, -40 C)
      - +0.057 ns
      - +0.057 ns
+   * - change with the fill counted as grounded metal (the project's extraction and timing)
+     - setup -0.065 ns, hold +0.024 ns
+     - setup -0.065 ns, hold +0.024 ns
    * - ``ev_*`` budget of the chip, from the hit receiver's clock to the slice's pin
      - 3.0 ns (the slice keeps 4.5 ns)
      - 3.0 ns (the slice keeps 3.666 ns)
@@ -50,16 +53,16 @@ Each grade is signed off at the kit's corners below and nowhere else. Setup, tra
      - 8.70 us and 8.16 us (1,160 and 1,088 cycles)
      - 7.73 us and 7.25 us (the same cycles)
    * - power on the sustained workload, typical corner
-     - 8.24 mW
-     - 9.22 mW
-   * - current bound for the chip's grid (vectorless, every net at half the clock rate, typical corner)
-     - 192 mW, 160 mA (layout of run fixed-outline)
-     - about 216 mW, 180 mA (the same, scaled by 7.5 / 6.666)
+     - 8.30 mW (8.57 mW with the fill)
+     - 9.28 mW (9.58 mW with the fill)
+   * - current bound for the chip's grid (vectorless, every net at half the clock rate, with the fill), typical and fast corner
+     - 207 mW, 173 mA; 255 mW, 193 mA
+     - 233 mW, 194 mA; 287 mW, 217 mA
    * - worst static drop from the TopMetal2 crossings, VDD and VSS
-     - 0.11% and 0.11%
-     - 0.13% and 0.12%
+     - 0.18% and 0.13%
+     - 0.20% and 0.15%
 
-The slacks, power and drop are those of release 1.2's whole sign-off runs (run record release-1.2), which equal release 1.1's on the same layout. The port budgets count from the mean arrival of each clock at the slice's registers, as section Timing at the ports explains; the chip SDC of each grade carries them against the clock pin. The budgets of the chip are the same in ns at both grades, so at 150 MHz the whole shortening of the period falls inside the slice, which the sign-off of that grade covers. The current bounds are the specification's (section Power), from a vectorless estimate on an earlier layout (run fixed-outline), not on the released one; both lie below the 200 mA for which the slice's straps are sized.
+The slacks, power and drop are those of release 1.3's whole sign-off runs (run record release-1.3), whose extraction passes over the fill; the slacks equal release 1.2's. The change with the fill comes from the project's own extraction, which counts each fill shape as grounded metal, and its own timing of the routed paths (``make fill-timing``): both grades keep setup and hold at every corner and mode with the fill. The power with the fill comes from the same extraction (``make current-bound``). The port budgets count from the mean arrival of each clock at the slice's registers, as section Timing at the ports explains; the chip SDC of each grade carries them against the clock pin. The budgets of the chip are the same in ns at both grades, so at 150 MHz the whole shortening of the period falls inside the slice, which the sign-off of that grade covers. The current bounds are estimated on the released, filled layout (specification, section Power): at 150 MHz and the fast corner the bound is 217 mA, 9% over the 200 mA for which the slice's straps are sized, which the straps still carry within the slice's share of the drop (section Power).
 
 Views
 -----
@@ -71,9 +74,9 @@ Views
    * - view
      - content
    * - GDS
-     - full layout of the routed slice, the SRAM macros merged in
+     - full layout of the routed and filled slice, the SRAM macros merged in
    * - abstract LEF
-     - outline, pins, routing obstructions on Metal1 to Metal5, and the supply pins on TopMetal1
+     - outline, pins, obstructions on Metal1 to TopMetal1, and the supply pins on TopMetal1
    * - Liberty
      - timing models of the ports at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), from the routed design with extracted parasitics
    * - netlist
@@ -119,11 +122,11 @@ Building the views
    * - ``l2t_slice.manifest``
      - SHA-256 of every view
 
-The Liberty models, the abstract, the netlist, the SPEF and the GDS serve both speed grades, because a model's arcs do not depend on the period (a model built at 6.666 ns came out the same as the one at 7.5 ns). Each Liberty model is written in a session that loads only its own corner's cell and SRAM libraries and SPEF, because with both corners loaded the fast model would take the slow clock-to-output. The models are built from a constraint file of their own (``l2t_slice.views.sdc``), which puts both clocks on their routed trees, holds ``test_mode`` low and leaves ``scan_en`` free. It sets no driving cell, load, uncertainty or derate, so that the chip applies its own once. Setup, hold and clock-to-output are given against the clock at the slice's clock pin and so include the latency of the tree, which the models also give as insertion delay.
+The Liberty models, the abstract, the netlist, the SPEF and the GDS serve both speed grades, because a model's arcs do not depend on the period (a model built at 6.666 ns came out the same as the one at 7.5 ns). Each Liberty model is written in a session that loads only its own corner's cell and SRAM libraries and SPEF, because with both corners loaded the fast model would take the slow clock-to-output. The models are built from a constraint file of their own (``l2t_slice.views.sdc``), which puts both clocks on their routed trees, holds ``test_mode`` low and leaves ``scan_en`` free. It sets no driving cell, load, uncertainty or derate, so that the chip applies its own once. Setup, hold and clock-to-output are given against the clock at the slice's clock pin and so include the latency of the tree, which the models also give as insertion delay. The SPEF and the models come from the flow's own extraction, which counts the fill shapes as metal beside the wires, so they include the fill's capacitance (the sign-off's extraction does not; section Metal fill and density).
 
 The chip's SDC files keep the slice's clocks, uncertainty, case analysis and exceptions with their reasons, and leave out drivers, loads and on-chip variation, which the chip applies itself. The budgets of the specification count from the mean arrival of each clock at the slice's registers. The chip's files count them from the clock pin, as the Liberty models do, and add that corner's arrival from the routed trees, so the chip sets ``l2t_slice_corner`` to ``slow`` or ``fast`` before it reads a file. A file read without it stops with an error.
 
-In the abstract, TopMetal1 carries the supply pins and nothing else, and Metal1 to Metal5 are obstructed over the whole outline except around each signal pin, by its layer's spacing. Nothing is drawn on TopVia2 or TopMetal2. The Liberty area is the area of the outline. The pin order file begins with two comment lines (the commit and layout run, then the column names), followed by one line for each of the 160 signal pins with its edge, its position along the edge in um (the centre of the pin), its layer and its name, separated by blanks. The edges follow each other west, north, east and south, and the pins of an edge are listed from south to north or from west to east. The supply pins are in the LEF only.
+In the abstract, TopMetal1 carries the supply pins, and Metal1 to TopMetal1 are obstructed over the whole outline except around each pin, by its layer's spacing, because the slice's fill lies on each of these layers (section Metal fill and density). Nothing is drawn on TopVia2 or TopMetal2. The Liberty area is the area of the outline. The pin order file begins with two comment lines (the commit and layout run, then the column names), followed by one line for each of the 160 signal pins with its edge, its position along the edge in um (the centre of the pin), its layer and its name, separated by blanks. The edges follow each other west, north, east and south, and the pins of an edge are listed from south to north or from west to east. The supply pins are in the LEF only.
 
 Every view names the commit and the layout run that it comes from (a comment at its head, or the manifest for the GDS, which holds no comment). ``make check-views`` compares the abstract and the pin order file with the final DEF, checks the Liberty models' arcs and limits and reads every SDC without a warning, and ``make check-view-timing`` compares the port slacks of the Liberty models under a top-level wrapper with those of the routed netlist and its SPEF within 10 ps. In run fixed-outline they agreed within 3 ps at both corners, and in run release-1.2 within 3.2 ps at both corners and both grades for the worst port of each group. The reset inputs have no input delay. The func and ring files bound them with one ``core_clk`` period from the pin to the synchronizers' recovery checks, counted from the clock edge at the clock pin as the models' recovery arcs are, so the models and the routed netlist give the same slack there (the specification, section Reset synchronizers). Compared port by port, the two reset inputs agree within 1 ps at both corners and both grades, and no port differs by more than 3.8 ps. The shift files keep a bound of one shift period with ``-ignore_clock_latency``, which the models do not cover, because they are built with ``test_mode`` low and so have no arcs through the reset bypass.
 
@@ -233,7 +236,7 @@ The slice has one supply, VDD at 1.2 V, with VSS. Its supply pins are vertical T
 - straps at least 4 um wide, so that each crossing holds two TopVia2 cuts on the 2.2 um pin;
 - TopVia2 at every crossing of a strap with a pin of its net.
 
-The slice's static drop is analysed with the sources at these crossings alone, with the sparsest grid allowed (VDD straps every 200 um from 200 um above the south edge, VSS from 100 um), on the sustained workload at the typical corner. The 3% drop of each rail is shared between the levels: the slice takes 1% (12 mV) from the crossings to its cells, and the chip has 2% (24 mV) from its supply down to the crossings, TopVia2 included. The grid inside the slice is sized for a bound of 200 mA, at which the busiest crossing carries 5.0 mA, and the bound holds at 150 MHz (specification, section Power). The layout of releases 1.1 and 1.2 gives, on the sustained workload at the typical corner (run release-1.2, equal to run release-1.1):
+The slice's static drop is analysed with the sources at these crossings alone, with the sparsest grid allowed (VDD straps every 200 um from 200 um above the south edge, VSS from 100 um), on the sustained workload at the typical corner. The 3% drop of each rail is shared between the levels: the slice takes 1% (12 mV) from the crossings to its cells, and the chip has 2% (24 mV) from its supply down to the crossings, TopVia2 included. The grid inside the slice is sized for a bound of 200 mA, at which the busiest crossing carries 5.0 mA. On the filled layout of release 1.3 the vectorless bound is 173 mA at 133 MHz and 194 mA at 150 MHz at the typical corner, and at most 193 mA and 217 mA at the fast corner (``make current-bound``, run release-1.3). At 217 mA the busiest crossing carries 5.4 mA, within one TopVia2 cut, and the slice's drop stays within its share (specification, section Power), so the chip may plan its grid for 220 mA into each slice. The sign-off gives, on the sustained workload at the typical corner, for the layout without fill (release 1.2) and with the decap cells and fill (release 1.3, whose extraction passes over the fill):
 
 .. list-table::
    :header-rows: 1
@@ -242,15 +245,17 @@ The slice's static drop is analysed with the sources at these crossings alone, w
    * - figure
      - 133 MHz
      - 150 MHz
-   * - power
-     - 8.24 mW
-     - 9.22 mW
-   * - worst static drop, VDD
-     - 1.36 mV (0.11%)
-     - 1.53 mV (0.13%)
-   * - worst static drop, VSS
-     - 1.31 mV (0.11%)
-     - 1.47 mV (0.12%)
+   * - power, release 1.2 and 1.3
+     - 8.24 and 8.30 mW
+     - 9.22 and 9.28 mW
+   * - worst static drop, VDD, release 1.2 and 1.3
+     - 1.36 mV (0.11%) and 2.16 mV (0.18%)
+     - 1.53 mV (0.13%) and 2.43 mV (0.20%)
+   * - worst static drop, VSS, release 1.2 and 1.3
+     - 1.31 mV (0.11%) and 1.58 mV (0.13%)
+     - 1.47 mV (0.12%) and 1.78 mV (0.15%)
+
+The drop of release 1.3 is higher for the same power: the decap cells' supply pins make the sign-off's solver model the rails more finely, and with the decap cells swapped back to filler cells it gives release 1.2's 1.36 mV at 133 MHz (run record release-1.3, section Power and drop). All lie within the slice's 1%. The fill adds about 2.5% to the workload's power (``make current-bound``), and the drop in proportion.
 
 Release 1.0's layout drew 8.62 mW at 133 MHz, with 0.15% on VDD and 0.10% on VSS (run fixed-outline).
 

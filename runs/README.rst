@@ -167,3 +167,11 @@ One row for each run that decided something. Slacks are in ns at the slow corner
      - 1 track
      - 0
      - 1.124 mm2 cells, 51.87%
+   * - release 1.3, commit e931ff6, clean checkout, filled layout (release-1.3)
+     - sign-off and release run of both grades: 133 MHz PASS, 150 MHz PASS; own checks all passed; density passes on the slice's layers
+     - +1.183 at 7.5 ns, +0.349 at 6.666 ns (fill not extracted; -0.065 with it in the project's timing)
+     - 0
+     - +0.057 (fast)
+     - 1 track
+     - 0
+     - 1.124 mm2 cells, 51.87%
