@@ -653,6 +653,8 @@ CI
     PASS early (151 s): make early
     ci: 15 passed, 0 failed
 
+After the release, ``.ci/run`` on a fresh clone of commit beac6e0 (this record, the rewritten rows and the sequential ``make signoff`` of commit 416a53f), with an empty HOME, passed 15 of 15 steps in 9.1 min.
+
 The stricter antenna deck
 -------------------------
 
