@@ -604,6 +604,11 @@ The sign-off holds the transition at the registers' clock pins to 150 ps at the 
 
 The fanout limit of 8 bounds the input load of a net to about 25 fF, about a quarter of what a drive-1 buffer carries at 0.59 ns, so the wire and not the fanout sets the size of a driver.
 
+Cell library
+~~~~~~~~~~~~
+
+Every step that times or models the slice reads one Liberty of the standard cells at each corner: the kit's own, in ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``, revision 0.1.4. Synthesis, the flow's repairs, the project's own timing checks, the current bound and the hand-off views read it, and the sign-off configuration names it for each of its three corners (``[[corner]]`` in ``signoff/l2t_slice.common.toml``), because by default the sign-off reads the OpenROAD flow's platform copy of the library, revision 0.1.3. The two revisions differ in the delay and constraint tables and in the pins' capacitance ranges. On the layout of run release-1.3, the sign-off's timing of the 150 MHz grade read a worst setup slack of +0.349 ns with revision 0.1.3 and +0.186 ns with revision 0.1.4, and a worst hold slack of +0.057 ns and +0.031 ns, on the same extraction; the project's own timing, on revision 0.1.4, reads +0.186 ns as well. Signing off on the older copy would thus judge the slice on more margin than the library that the flow closed on, and that the chip's own timing of the hand-off models builds on, gives. The SRAMs' Liberty is the same in both places apart from the form of one capacitance limit, and is left to the sign-off.
+
 Floorplan
 ---------
 

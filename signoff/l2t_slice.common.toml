@@ -4,6 +4,25 @@ synth = "build/synth/l2t_slice.v"
 def = "build/flow/$layout.def"
 gds = "build/flow/10_finish.gds"
 
+# the standard cells' Liberty of the kit in $PDK_ROOT (revision 0.1.4), which synthesis, the flow, the project's
+# own timing and the hand-off views read, in place of the older copy (revision 0.1.3) that the sign-off reads by
+# default; the older copy gave 0.163 ns more setup slack at 150 MHz on the same layout (specification, section
+# Cell library)
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
