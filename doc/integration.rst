@@ -11,7 +11,7 @@ The slice is a rectangle of 2393.28 x 1198.26 um (2,867,772 um2), its long side 
 Speed grades
 ------------
 
-The slice comes in two speed grades, 133 MHz (``core_clk`` at 7.5 ns) and 150 MHz (6.666 ns), which are the same layout and the same views. The chip picks a grade by the period at which it clocks ``core_clk`` and by the chip SDC files that it reads. Release 1.3 signs off both grades on one filled GDS (SIGNOFF PASS for each, also with ``--release``, run record release-1.3), so the chip team may order either. Its layout is that of releases 1.1 and 1.2 with decap cells in place of most filler cells and with metal fill (section Metal fill and density). Release 1.2 signed off both grades on the same layout without fill, and release 1.1 the 133 MHz grade alone.
+The slice comes in two speed grades, 133 MHz (``core_clk`` at 7.5 ns) and 150 MHz (6.666 ns), which are the same layout and the same views. The chip picks a grade by the period at which it clocks ``core_clk`` and by the chip SDC files that it reads. Release 1.3.1 signs off both grades on one filled GDS (SIGNOFF PASS for each, also with ``--release``, run record release-1.3.1), so the chip team may order either. It is release 1.3's layout and GDS, signed off on the kit's own Liberty of the standard cells (revision 0.1.4), from which the Liberty models are written too (specification, section Cell library). Its layout is that of releases 1.1 and 1.2 with decap cells in place of most filler cells and with metal fill (section Metal fill and density). Release 1.2 signed off both grades on the same layout without fill, and release 1.1 the 133 MHz grade alone.
 
 Each grade is signed off at the kit's corners below and nowhere else. Setup, transitions and capacitances hold at the slow corner, hold at the slow and the fast corner, and power and drop are given at the typical corner. A chip that runs the slice outside 1.08 to 1.32 V or outside -40 to 125 C runs it where neither grade is signed off.
 
@@ -32,11 +32,11 @@ Each grade is signed off at the kit's corners below and nowhere else. Setup, tra
      - 225 ps setup, 50 ps hold
      - 225 ps setup, 50 ps hold
    * - setup, slow corner (1.08 V, 125 C), 5% on-chip variation
-     - +1.183 ns
-     - +0.349 ns
+     - +1.020 ns
+     - +0.186 ns
    * - hold, fast corner (1.32 V, -40 C)
-     - +0.057 ns
-     - +0.057 ns
+     - +0.031 ns
+     - +0.031 ns
    * - change with the fill counted as grounded metal (the project's extraction and timing)
      - setup -0.065 ns, hold +0.024 ns
      - setup -0.065 ns, hold +0.024 ns
@@ -53,16 +53,16 @@ Each grade is signed off at the kit's corners below and nowhere else. Setup, tra
      - 8.70 us and 8.16 us (1,160 and 1,088 cycles)
      - 7.73 us and 7.25 us (the same cycles)
    * - power on the sustained workload, typical corner
-     - 8.30 mW (8.57 mW with the fill)
-     - 9.28 mW (9.58 mW with the fill)
+     - 8.36 mW (8.57 mW with the fill)
+     - 9.35 mW (9.58 mW with the fill)
    * - current bound for the chip's grid (vectorless, every net at half the clock rate, with the fill), typical and fast corner
      - 207 mW, 173 mA; 255 mW, 193 mA
      - 233 mW, 194 mA; 287 mW, 217 mA
    * - worst static drop from the TopMetal2 crossings, VDD and VSS
      - 0.18% and 0.13%
-     - 0.20% and 0.15%
+     - 0.21% and 0.15%
 
-The slacks, power and drop are those of release 1.3's whole sign-off runs (run record release-1.3), whose extraction passes over the fill; the slacks equal release 1.2's. The change with the fill comes from the project's own extraction, which counts each fill shape as grounded metal, and its own timing of the routed paths (``make fill-timing``): both grades keep setup and hold at every corner and mode with the fill. The power with the fill comes from the same extraction (``make current-bound``). The port budgets count from the mean arrival of each clock at the slice's registers, as section Timing at the ports explains; the chip SDC of each grade carries them against the clock pin. The budgets of the chip are the same in ns at both grades, so at 150 MHz the whole shortening of the period falls inside the slice, which the sign-off of that grade covers. The current bounds are estimated on the released, filled layout (specification, section Power): at 150 MHz and the fast corner the bound is 217 mA, 9% over the 200 mA for which the slice's straps are sized, which the straps still carry within the slice's share of the drop (section Power).
+The slacks, power and drop are those of release 1.3.1's whole sign-off runs (run record release-1.3.1), whose extraction passes over the fill. On the same layout, release 1.3's sign-off read 0.163 ns more setup slack and 0.026 ns more hold slack, because it timed the flow platform's older copy of the cells' Liberty (revision 0.1.3); the chip should time the slice's models with the kit's revision 0.1.4, as the slice was signed off. The change with the fill comes from the project's own extraction, which counts each fill shape as grounded metal, and its own timing of the routed paths (``make fill-timing``, run release-1.3), on the same Liberty as the sign-off: both grades keep setup and hold at every corner and mode with the fill (setup +0.955 and +0.121 ns). The power with the fill comes from the same extraction (``make current-bound``, run release-1.3). The port budgets count from the mean arrival of each clock at the slice's registers, as section Timing at the ports explains; the chip SDC of each grade carries them against the clock pin. The budgets of the chip are the same in ns at both grades, so at 150 MHz the whole shortening of the period falls inside the slice, which the sign-off of that grade covers. The current bounds are estimated on the released, filled layout (specification, section Power): at 150 MHz and the fast corner the bound is 217 mA, 9% over the 200 mA for which the slice's straps are sized, which the straps still carry within the slice's share of the drop (section Power).
 
 Views
 -----
@@ -78,7 +78,7 @@ Views
    * - abstract LEF
      - outline, pins, obstructions on Metal1 to TopMetal1, and the supply pins on TopMetal1
    * - Liberty
-     - timing models of the ports at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), from the routed design with extracted parasitics
+     - timing models of the ports at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), from the routed design with extracted parasitics, on the kit's Liberty of the standard cells (revision 0.1.4)
    * - netlist
      - Verilog netlist of the routed slice, scan chains included
    * - SPEF
@@ -236,7 +236,7 @@ The slice has one supply, VDD at 1.2 V, with VSS. Its supply pins are vertical T
 - straps at least 4 um wide, so that each crossing holds two TopVia2 cuts on the 2.2 um pin;
 - TopVia2 at every crossing of a strap with a pin of its net.
 
-The slice's static drop is analysed with the sources at these crossings alone, with the sparsest grid allowed (VDD straps every 200 um from 200 um above the south edge, VSS from 100 um), on the sustained workload at the typical corner. The 3% drop of each rail is shared between the levels: the slice takes 1% (12 mV) from the crossings to its cells, and the chip has 2% (24 mV) from its supply down to the crossings, TopVia2 included. The grid inside the slice is sized for a bound of 200 mA, at which the busiest crossing carries 5.0 mA. On the filled layout of release 1.3 the vectorless bound is 173 mA at 133 MHz and 194 mA at 150 MHz at the typical corner, and at most 193 mA and 217 mA at the fast corner (``make current-bound``, run release-1.3). At 217 mA the busiest crossing carries 5.4 mA, within one TopVia2 cut, and the slice's drop stays within its share (specification, section Power), so the chip may plan its grid for 220 mA into each slice. The sign-off gives, on the sustained workload at the typical corner, for the layout without fill (release 1.2) and with the decap cells and fill (release 1.3, whose extraction passes over the fill):
+The slice's static drop is analysed with the sources at these crossings alone, with the sparsest grid allowed (VDD straps every 200 um from 200 um above the south edge, VSS from 100 um), on the sustained workload at the typical corner. The 3% drop of each rail is shared between the levels: the slice takes 1% (12 mV) from the crossings to its cells, and the chip has 2% (24 mV) from its supply down to the crossings, TopVia2 included. The grid inside the slice is sized for a bound of 200 mA, at which the busiest crossing carries 5.0 mA. On the filled layout of release 1.3 the vectorless bound is 173 mA at 133 MHz and 194 mA at 150 MHz at the typical corner, and at most 193 mA and 217 mA at the fast corner (``make current-bound``, run release-1.3). At 217 mA the busiest crossing carries 5.4 mA, within one TopVia2 cut, and the slice's drop stays within its share (specification, section Power), so the chip may plan its grid for 220 mA into each slice. The sign-off gives, on the sustained workload at the typical corner, for the layout without fill (release 1.2) and with the decap cells and fill (releases 1.3 and 1.3.1, whose extraction passes over the fill; release 1.3.1 on the kit's Liberty):
 
 .. list-table::
    :header-rows: 1
@@ -245,17 +245,17 @@ The slice's static drop is analysed with the sources at these crossings alone, w
    * - figure
      - 133 MHz
      - 150 MHz
-   * - power, release 1.2 and 1.3
-     - 8.24 and 8.30 mW
-     - 9.22 and 9.28 mW
-   * - worst static drop, VDD, release 1.2 and 1.3
-     - 1.36 mV (0.11%) and 2.16 mV (0.18%)
-     - 1.53 mV (0.13%) and 2.43 mV (0.20%)
-   * - worst static drop, VSS, release 1.2 and 1.3
-     - 1.31 mV (0.11%) and 1.58 mV (0.13%)
-     - 1.47 mV (0.12%) and 1.78 mV (0.15%)
+   * - power, release 1.2, 1.3 and 1.3.1
+     - 8.24, 8.30 and 8.36 mW
+     - 9.22, 9.28 and 9.35 mW
+   * - worst static drop, VDD, release 1.2, 1.3 and 1.3.1
+     - 1.36 mV (0.11%), 2.16 mV (0.18%) and 2.19 mV (0.18%)
+     - 1.53 mV (0.13%), 2.43 mV (0.20%) and 2.46 mV (0.21%)
+   * - worst static drop, VSS, release 1.2, 1.3 and 1.3.1
+     - 1.31 mV (0.11%), 1.58 mV (0.13%) and 1.60 mV (0.13%)
+     - 1.47 mV (0.12%), 1.78 mV (0.15%) and 1.80 mV (0.15%)
 
-The drop of release 1.3 is higher for the same power: the decap cells' supply pins make the sign-off's solver model the rails more finely, and with the decap cells swapped back to filler cells it gives release 1.2's 1.36 mV at 133 MHz (run record release-1.3, section Power and drop). All lie within the slice's 1%. The fill adds about 2.5% to the workload's power (``make current-bound``), and the drop in proportion.
+The drop of releases 1.3 and 1.3.1 is higher for the same power: the decap cells' supply pins make the sign-off's solver model the rails more finely, and with the decap cells swapped back to filler cells it gives release 1.2's 1.36 mV at 133 MHz (run record release-1.3, section Power and drop). All lie within the slice's 1%. The fill adds about 2.5% to the workload's power (``make current-bound``), and the drop in proportion.
 
 Release 1.0's layout drew 8.62 mW at 133 MHz, with 0.15% on VDD and 0.10% on VSS (run fixed-outline).
 

@@ -175,3 +175,11 @@ One row for each run that decided something. Slacks are in ns at the slow corner
      - 1 track
      - 0
      - 1.124 mm2 cells, 51.87%
+   * - release 1.3.1, commit 0e5f662, clean checkout, release 1.3's layout, sign-off on the kit's Liberty (release-1.3.1)
+     - ``make signoff`` exit 0 (both grades PASS, own checks all passed); release run of both grades PASS
+     - +1.020 at 7.5 ns, +0.186 at 6.666 ns (fill not extracted; -0.065 with it in the project's timing)
+     - 0
+     - +0.031 (fast)
+     - 1 track
+     - 0
+     - 1.124 mm2 cells, 51.87%
