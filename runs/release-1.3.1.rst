@@ -270,6 +270,8 @@ CI
     PASS early (128 s): make early
     ci: 15 passed, 0 failed
 
+After the release runs, ``.ci/run`` on a fresh clone of commit 41fe256 (this record and the rewritten rows), with an empty HOME, passed 15 of 15 steps in 10.0 min.
+
 Not run, and what stays open
 ----------------------------
 
