@@ -30,7 +30,7 @@ endif
 
 export PDK_ROOT FLOW_HOME
 
-.PHONY: synth check-reset-paths test-check-reset-paths floorplan place early check-floorplan test-check-floorplan test-check-utilization equivalence test-equivalence check-place test-check-place picture ci clean
+.PHONY: synth check-reset-paths test-check-reset-paths check-reset-samples test-check-reset-samples floorplan place early check-floorplan test-check-floorplan test-check-utilization equivalence test-equivalence check-place test-check-place picture ci clean
 
 # synthesis
 synth: $(NETLIST)
@@ -50,6 +50,20 @@ test-check-reset-paths: tests/cases/check_reset_paths_bad_flop.v
 	! NETLIST=$< openroad -no_splash -exit scripts/check_reset_paths.tcl > $(BUILD)/check_reset_paths/bad_flop.log 2>&1
 	grep "^async  u_collector.enable_q\$$_DFF_PN0_ (RESET_B) reaches u_sram.u_macro/A_MEN$$" $(BUILD)/check_reset_paths/bad_flop.log
 	grep "^FAIL reset_paths 1 flip-flops with an asynchronous reset, 0 ports and 0 other startpoints" $(BUILD)/check_reset_paths/bad_flop.log
+
+# a flop that a core reset alone clears may reach only one sampling element of the ring bridge and the
+# configuration registers, so that all of them follow one sample when the reset falls near an edge
+check-reset-samples: $(NETLIST)
+	NETLIST=$(NETLIST) openroad -no_splash -exit scripts/check_reset_samples.tcl
+
+# the check must refuse a busy flag that two of the bridge's flops sample
+test-check-reset-samples: tests/cases/check_reset_samples_bad_decision.v
+	@mkdir -p $(BUILD)/check_reset_samples
+	! NETLIST=$< openroad -no_splash -exit scripts/check_reset_samples.tcl > $(BUILD)/check_reset_samples/bad_decision.log 2>&1
+	grep "^u_ev_receiver.busy_q\$$_DFF_PN0_ reaches 2 elements: u_ring_bridge.result_rejected_q\$$_DFF_P_, u_ring_bridge.state_q\$$_DFF_P_$$" \
+	  $(BUILD)/check_reset_samples/bad_decision.log
+	grep "^FAIL reset_samples 1 of 2 registers that the core reset clears are sampled by more than one of 6 elements$$" \
+	  $(BUILD)/check_reset_samples/bad_decision.log
 
 # layout stages, each from the database of the one before
 define stage

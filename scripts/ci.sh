@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
 steps=(
-  "reset-paths:make -k test-check-reset-paths check-reset-paths"
+  "reset-paths:make -k test-check-reset-paths check-reset-paths test-check-reset-samples check-reset-samples"
   "mutant-proof:make -k test-prove-mutant prove-mutant"
   "place:make place"
   "function:signoff run signoff/l2t_slice.toml -D layout=06_detail_place --only lock,design,bench,coverage,mutants,placement,goals --out build/signoff/l2t_slice.function"
