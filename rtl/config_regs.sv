@@ -13,7 +13,8 @@ module config_regs #(
   input  logic [3:0]  error_pulse,
   input  logic        record_sent,
   input  logic        reject_pulse,
-  input  logic        busy_all,
+  input  logic        status_busy,
+  input  logic        status_halted,
   output logic        cfg_stop,
   output logic [7:0]  cfg_thr_em,
   output logic [7:0]  cfg_thr_had,
@@ -120,7 +121,7 @@ module config_regs #(
     reg_rdata = 32'd0;
     case (reg_address)
       CONTROL: reg_rdata[0] = cfg_stop;
-      STATUS: reg_rdata[1:0] = {cfg_stop & ~busy_all, busy_all};
+      STATUS: reg_rdata[1:0] = {status_halted, status_busy};
       THRESHOLD: reg_rdata[19:0] = {cfg_thr_ch, cfg_thr_had, cfg_thr_em};
       WINDOW: reg_rdata[11:0] = cfg_window;
       SEED_ORDER: reg_rdata[5:0] = cfg_seed_order;

@@ -60,6 +60,8 @@ module l2t_slice #(
   logic [31:0] reg_rdata;
   logic        reject_pulse;
   logic        busy_all;
+  logic        status_busy;
+  logic        status_halted;
   logic [6:0]  ring_sram_sel;
   logic        ring_sram_we;
   logic        ring_sram_re;
@@ -242,6 +244,8 @@ module l2t_slice #(
     .result_data(ring_result_data),
     .cfg_stop(cfg_stop),
     .busy_all(busy_all),
+    .status_busy(status_busy),
+    .status_halted(status_halted),
     .reg_write(reg_write),
     .reg_address(reg_address),
     .reg_wdata(reg_wdata),
@@ -277,7 +281,8 @@ module l2t_slice #(
     .error_pulse(error_pulse),
     .record_sent(record_sent),
     .reject_pulse(reject_pulse),
-    .busy_all(busy_all),
+    .status_busy(status_busy),
+    .status_halted(status_halted),
     .cfg_stop(cfg_stop),
     .cfg_thr_em(cfg_thr_em),
     .cfg_thr_had(cfg_thr_had),

@@ -14,6 +14,8 @@ module ring_bridge (
   output logic [31:0]     result_data,
   input  logic            cfg_stop,
   input  logic            busy_all,
+  output logic            status_busy,
+  output logic            status_halted,
   output logic            reg_write,
   output logic [3:0]      reg_address,
   output logic [31:0]     reg_wdata,
@@ -58,6 +60,8 @@ module ring_bridge (
   logic [6:0]  sram_sel;
   logic        is_sram;
   logic        is_param;
+  logic        busy_held;
+  logic        stop_held;
   logic        halted;
   logic        reject;
 
@@ -185,7 +189,17 @@ module ring_bridge (
   assign is_param = |sram_sel[1:0];
 
   // access rules
-  assign halted = cfg_stop & ~busy_all;
+  // A core reset clears the event units between clock edges, so busy_all can fall in the setup window
+  // of any edge. One flip-flop samples it, and the decision, the sequence, result_rejected and STATUS
+  // all follow that sample. The stop bit is held beside it, so that halted lags by exactly one cycle.
+  always_ff @(posedge clk) begin
+    busy_held <= busy_all;
+    stop_held <= cfg_stop;
+  end
+
+  assign halted = stop_held & ~busy_held;
+  assign status_busy = busy_held;
+  assign status_halted = halted;
 
   always_comb begin
     if (is_register) begin
