@@ -119,7 +119,11 @@ proc strengthen_static_tree {port} {
       if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName] -> kind]} continue
       set strong [[ord::get_db] findMaster sg13g2_${kind}_8]
       if {[$inst getMaster] ne $strong} {
+        # a port buffer is kept from the repairs, not from this
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $inst swapMaster $strong
+        $inst setDoNotTouch $kept
         incr resized
       }
       foreach out [$inst getITerms] {
