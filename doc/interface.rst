@@ -415,7 +415,7 @@ Registers are 32 bits. Bits not listed read as 0 and are not stored. "Config" re
      - bits 7:0 number of MAC lanes N
      - N
 
-``EVENT_COUNT``, ``DROP_COUNT``, ``ERROR_FLAGS`` and ``REJECT_COUNT`` are status and clear on a core reset. An event is in flight from the cycle after its start marker is accepted until its record's last beat has left, or until the cluster engine has finished with it when it is dropped.
+``EVENT_COUNT``, ``DROP_COUNT``, ``ERROR_FLAGS`` and ``REJECT_COUNT`` are status and clear on a core reset. An event is in flight from the cycle after its start marker is accepted until its record's last beat has left, or until the cluster engine has finished with it when it is dropped. ``STATUS`` and the access rules see this one cycle later, through a register that samples it at every edge.
 
 Access rules
 ~~~~~~~~~~~~

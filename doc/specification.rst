@@ -321,7 +321,7 @@ SRAM inputs and configuration writes
 
 A flip-flop with an asynchronous reset changes its output when the core reset asserts, at any point of the clock cycle. If it drove an SRAM input, the input could change inside the macro's setup or hold window while the macro is enabled, which can open a wrong word line, disturb stored words or write a wrong address. The same holds for the enable of the configuration clock gate. No flip-flop with an asynchronous reset may therefore lie in the combinational fan-in of an SRAM input (other than its clock) or of the configuration registers' clock gate and data inputs. These flip-flops reset synchronously on ``u_memory_reset_sync``, which sees every core reset, because the output of ``u_core_reset_sync`` stays low for at least two edges. The address and data registers of the collector's parameter writes have no reset, since ``par_we`` qualifies them. ``make check-reset-paths`` checks the rule on the synthesized netlist.
 
-When the core reset asserts, these flip-flops therefore change only just after a ``core_clk`` edge. At the first edge after the reset asserts, each may take a value computed from the event state before or after its asynchronous clear, and it settles within the cycle, so every SRAM access in the following cycle is complete and stable. A read of any address is harmless. A ring write takes its address and data from the command register, which has no reset, so it is either executed as commanded or not at all, and the acknowledge tells the ring which (section Core reset alone). A parameter-SRAM write of the event in flight either completes or repeats the previous write, and the parameter SRAMs hold only event data. Two edges later the memory reset holds every SRAM enable and write low.
+When the core reset asserts, these flip-flops therefore change only just after a ``core_clk`` edge. At the first edge after the reset asserts, each may take a value computed from the event state before or after its asynchronous clear, and it settles within the cycle, so every SRAM access in the following cycle is complete and stable. A read of any address is harmless. A ring write takes its address and data from the command register, which has no reset, so it is either executed as commanded or not at all, and the acknowledge tells the ring which (section Core reset alone). Whether it is executed depends on ``busy_all``, which the core reset clears between edges. The bridge therefore samples ``busy_all`` in one flip-flop without reset (``busy_held``) at every edge, and the write enables, the sequence, ``result_rejected`` and ``STATUS`` all follow that one sample, so that the reply always matches what was done. ``make check-reset-samples`` checks on the synthesized netlist that every flip-flop that a core reset alone clears reaches at most one sampling element of the bridge and the configuration registers. A parameter-SRAM write of the event in flight either completes or repeats the previous write, and the parameter SRAMs hold only event data. Two edges later the memory reset holds every SRAM enable and write low.
 
 Scan and modes
 ~~~~~~~~~~~~~~
