@@ -44,7 +44,7 @@ Most covering tests are runs of the top-level testbench, named by their plusargs
    * - R4
      - At N = 8, events of one beat every four cycles sent every 576 cycles start 32 cycles after the previous end. The first plan's start rule of 96 cycles rejected every one of them, although it allowed idle cycles.
      - moderate
-     - The hazard is real, because the next event would overwrite the register file during matching. The spacing rules are stated as the sender's obligations, with G = 128 derived from the schedule (specification, section Start spacing) and spans up to P - G. A violating event is dropped without a record and counted.
+     - The hazard is real, because the next event would overwrite the register file during matching. The spacing rules are stated as the sender's obligations, with G = 128 derived from the schedule (specification, section Start spacing) and spans up to P - G at the full rate. A violating event is dropped without a record and counted.
      - ``+test=framing``: gappy events from exactly G to P, a start marker at G - 1, end markers at P - 1 and P
      - passes
    * - R5

@@ -108,7 +108,7 @@ Ports
      - north
      - scan chain outputs
 
-``ev_data``, ``ev_start`` and ``ev_end`` are ignored in a cycle without ``ev_valid``. In functional use ``scan_en`` and ``test_mode`` are held low. ``rec_start``, ``rec_end`` and ``rec_data`` are zero in every cycle without ``rec_valid``, except in the first three ``core_clk`` cycles of a core reset, in which they may still hold the last beat.
+``ev_data``, ``ev_start`` and ``ev_end`` are ignored in a cycle without ``ev_valid``. In functional use ``scan_en`` and ``test_mode`` are held low. ``rec_start``, ``rec_end`` and ``rec_data`` are zero in every cycle without ``rec_valid``, except in the first three ``core_clk`` cycles of a core reset, in which they may hold any value while ``rec_valid`` is low.
 
 Event stream
 ------------
@@ -151,7 +151,7 @@ The sender must keep two spacing rules, both counted from the end marker of the 
      - 128
      - A start marker comes at least G = 128 cycles after the previous accepted end marker.
 
-An event may therefore span up to P - G cycles from its start marker to its end marker, idle cycles included, and events of 137 consecutive beats sent every P cycles always comply. G is fixed by the schedule of the slice: the register file holds the previous event until its objects are built, and the start marker clears it.
+At the full rate, with each end marker P cycles after the previous one, an event can therefore span at most P - G cycles from its start marker to its end marker, idle cycles included. A longer span is legal whenever both rules hold, for example after a pause in the stream. Events of 137 consecutive beats sent every P cycles always comply. G is fixed by the schedule of the slice: the register file holds the previous event until its objects are built, and the start marker clears it.
 
 Framing and dropped events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,7 +187,7 @@ The receiver accepts an event when all of the following hold, and otherwise drop
      - beat ignored
      - ``ERROR_FLAGS.framing``
 
-While beats are ignored a start marker is ignored too. A beat with both markers outside an event is an event of one beat, dropped as too short. The first event after a core reset has no previous accepted end marker, so neither spacing rule applies to it. Only the end marker of an accepted event restarts the P and G counts. A dropped event does not count in ``EVENT_COUNT``.
+While beats are ignored a start marker is ignored too. Outside an event a start marker is refused first for ``stop`` and then for the gap, and an event of one beat (both markers on one beat) that passes both is dropped as too short (``framing``). Inside an event a start marker is a framing fault whatever ``stop`` and the gap, and it counts once in ``DROP_COUNT`` for both events. If its own beat also carries an end marker, the ignoring ends with that beat. The first event after a core reset has no previous accepted end marker, so neither spacing rule applies to it. Only the end marker of an accepted event restarts the P and G counts. A dropped event does not count in ``EVENT_COUNT``.
 
 Trigger record
 --------------
@@ -285,7 +285,7 @@ A slice finds a frame when its start bit reaches the end of the window. If hop i
      - a command is pending
      - 0x9 busy, command not taken
    * - write or read
-     - the core is in reset, or the ring has not yet answered its reset notice
+     - the core's reset notice has reached the ring, and the ring has not yet seen it cleared (section Concurrent requests)
      - 0xA core in reset, command not taken
    * - status
      -
@@ -307,13 +307,13 @@ A taken command is carried to the core domain by a request and acknowledge hands
    * - 1
      - pending
    * - 2
-     - done. For a read, the read-back register holds the data
+     - done. For a read, the read-back register holds the data. A write leaves the read-back register unchanged
    * - 3
-     - rejected by the core (section Access rules); nothing was changed
+     - rejected by the core (section Access rules); nothing was changed, and the read-back register is unchanged
    * - 4
      - failed: the core was reset while the command was pending, before the command took effect. Nothing was changed, and the read-back register is unchanged
 
-The master sends a command frame, then status frames until the state is no longer pending. A command is pending for at most 4 ``ring_clk`` cycles plus 12 ``core_clk`` cycles after its frame has passed the slice.
+The master sends a command frame, then status frames until the state is no longer pending. A command is pending for at most 4 ``ring_clk`` cycles plus 12 ``core_clk`` cycles after the ``ring_clk`` edge at which the slice has found its frame.
 
 Address map
 ~~~~~~~~~~~
@@ -325,7 +325,7 @@ Address map
    * - address
      - target
    * - 0x0000 to 0x000F
-     - registers (section Registers)
+     - registers (section Registers). 0x0006, 0x0007 and 0x000D to 0x000F are not mapped
    * - 0x1000 to 0x10FF
      - weight SRAM 0 (``u_weight_sram0``), word = address bits 7:0
    * - 0x1100 to 0x11FF
@@ -392,12 +392,12 @@ Registers are 32 bits. Bits not listed read as 0 and are not stored. "Config" re
    * - 0x8
      - ``EVENT_COUNT``
      - read
-     - bits 15:0 records sent, saturating
+     - bits 15:0 records sent, saturating. A record counts at the edge that ends its last beat
      -
    * - 0x9
      - ``DROP_COUNT``
      - read
-     - bits 15:0 events dropped, saturating
+     - bits 15:0 drops, saturating. A start marker inside an event drops two events and counts once
      -
    * - 0xA
      - ``ERROR_FLAGS``
@@ -454,8 +454,8 @@ Concurrent requests
      - the event in reception completes and gets its record; the next start marker is refused
    * - a ring ``clear`` and a counter increment in the same cycle
      - the counter is cleared; the increment is lost
-   * - a ring command while the core is in reset
-     - refused with reply 0xA, until at most ten ``ring_clk`` periods after the reset ends
+   * - a ring command around a core reset
+     - refused with reply 0xA from at most four ``core_clk`` periods plus three ``ring_clk`` periods after ``core_rst_n`` falls, or eight ``core_clk`` periods plus six ``ring_clk`` periods when the ring is still answering the notice of an earlier core reset. A command taken after ``core_rst_n`` falls and before the refusal starts (reply 0x8) never reaches the bridge's sequence and ends as failed (state 4) without effect. The refusal ends at most ten ``ring_clk`` periods after the reset ends at the grades' ``core_clk`` periods, and at most ten ``ring_clk`` periods plus eight ``core_clk`` periods at a longer ``core_clk`` period
    * - a core reset while a command is pending
      - a write that took effect before the reset reached the bridge ends as done, any other command as failed (state 4) without effect; a done read always returns the data read
    * - a ring command during a ring reset
@@ -481,7 +481,7 @@ Both resets assert asynchronously and release through a two-flip-flop synchroniz
    * - reset
      - effect
    * - core reset alone
-     - Clears all event state: the receiver, the search pipes, the collector, the register file, matching, sorting, the network and the record. A record in progress stops and must be discarded by the merger, since it lacks ``rec_end``. ``rec_valid`` is the only record line that clears asynchronously, within 7.5 ns of ``core_rst_n`` falling. The other lines change only at ``core_clk`` edges, so every beat that the merger takes with ``rec_valid`` high is whole, and a record whose last beat is taken before ``rec_valid`` falls is complete and valid. No record is sent for events in flight. The status counters clear. ``CONTROL``, the config registers and the SRAM contents are kept, so processing resumes with the same setup. The ring refuses core commands while the core is in reset and for a few ``ring_clk`` periods after it, and ends a pending command as done if it took effect, otherwise as failed.
+     - Clears all event state: the receiver, the search pipes, the collector, the register file, matching, sorting, the network and the record. A record in progress stops and must be discarded by the merger, since it lacks ``rec_end``. ``rec_valid`` is the only record line that clears asynchronously, within 7.5 ns of ``core_rst_n`` falling. The other lines change only at ``core_clk`` edges, so every beat that the merger takes with ``rec_valid`` high is whole, and a record whose last beat is taken before ``rec_valid`` falls is complete and valid. No record is sent for events in flight. The status counters clear. ``CONTROL``, the config registers and the SRAM contents are kept, so processing resumes with the same setup. The ring refuses core commands from shortly after the reset asserts until a few ``ring_clk`` periods after it ends (section Concurrent requests), and ends a pending command as done if it took effect, otherwise as failed.
    * - ring reset alone
      - Clears the frame window, the pending request and the command state. The core keeps running. A command already taken by the core completes in the core; its outcome is not reported.
    * - both together

@@ -145,7 +145,7 @@ so that in each cycle c of the hidden layer the N weights of the lanes come from
    * - 49 to 255
      - not read
 
-The parameter SRAM of an event is the one selected by bit 0 of its header. Each kept cluster's parameters take one 32-bit half of one word, in the order of the register-file writes: bits 7:0 centre, bits 19:8 ring, bits 23:20 hits, bits 31:24 zero. The two clusters written in one cycle share a word. The word and half are held in the cluster's register-file entry.
+The parameter SRAM of an event is the one selected by bit 0 of its header. Each kept cluster's parameters take one 32-bit half of one word: bits 7:0 centre, bits 19:8 ring, bits 23:20 hits, bits 31:24 zero. Word n holds the clusters of the event's n-th register-file write cycle, counted from 0, the calorimeter pipe's in bits 31:0 and the chamber pipe's in bits 63:32. A half without a cluster in that cycle is not written. The word and half are held in the cluster's register-file entry.
 
 Schedule
 --------
@@ -368,7 +368,7 @@ A core reset clears the event path at once, in whatever state it is. An event in
 
 If the reset arrives in mid-event, the sender may go on with the remaining beats of that event. They arrive without a start marker and are ignored, and they set ``ERROR_FLAGS.framing`` in the freshly cleared status. A sender that resets the slice with the stream should expect this flag.
 
-Every core reset, however short, leaves a pending mark in the bridge, which raises ``reset_notice`` to the ring. The bridge takes no new request while the mark or the notice stands. The ring sees the notice through its synchronizer, refuses core commands with reply 0xA from then on, and judges a pending command one ``ring_clk`` cycle later, when an acknowledge raised before the notice has also arrived. The bridge keeps its acknowledge through the core reset, and raises it in the very cycle in which a write takes effect. A pending command with its acknowledge up is therefore recorded as done (or rejected), and one without it ends as failed (state 4) and had no effect. The ring then lowers its request and raises ``reset_seen``. Once the core reset has ended and the request is low, the bridge clears the notice, and the ring lowers ``reset_seen`` and takes commands again, at most ten ``ring_clk`` periods after the reset ends. A new notice is raised only after ``reset_seen`` has been seen low, so a high ``reset_seen`` always answers the notice that is up. The core reset must be asserted for at least one ``core_clk`` period, and the ring clock need not run during it. Event processing does not wait for the ring.
+Every core reset, however short, leaves a pending mark in the bridge, which raises ``reset_notice`` to the ring. The bridge takes no new request while the mark or the notice stands. The mark is set once the memory reset is asserted, two ``core_clk`` edges after its synchronizer first samples the reset, and the notice one edge later. The ring sees the notice through its synchronizer, so it refuses core commands with reply 0xA from at most four ``core_clk`` periods plus three ``ring_clk`` periods after ``core_rst_n`` falls. A notice is raised only once ``reset_seen`` of the previous one has been seen low, so a core reset that comes while the ring still answers an earlier one is refused from at most eight ``core_clk`` periods plus six ``ring_clk`` periods. A command that the ring takes between the fall of ``core_rst_n`` and the refusal never starts in the bridge, because the memory reset and then the mark hold the sequence in IDLE, and it ends as failed. The ring judges a pending command one ``ring_clk`` cycle after it sees the notice, when an acknowledge raised before the notice has also arrived. The bridge keeps its acknowledge through the core reset, and raises it in the very cycle in which a write takes effect. A pending command with its acknowledge up is therefore recorded as done (or rejected), and one without it ends as failed (state 4) and had no effect. The ring then lowers its request and raises ``reset_seen``. Once the core reset has ended and the request is low, the bridge clears the notice, and the ring lowers ``reset_seen`` and takes commands again. That is at most ten ``ring_clk`` periods after the reset ends at the grades' ``core_clk`` periods. The notice clears on ``core_clk`` edges, so at a longer ``core_clk`` period the bound is ten ``ring_clk`` periods plus eight ``core_clk`` periods. Because a new notice waits for ``reset_seen`` to be seen low, a high ``reset_seen`` always answers the notice that is up. The core reset must be asserted for at least one ``core_clk`` period, and the ring clock need not run during it. Event processing does not wait for the ring.
 
 The first beat accepted after the reset is the one sampled at edge 2. If it carries a start marker and ``stop`` is clear, the event is accepted, and no spacing rule applies to it because no end marker has been accepted since the reset.
 
@@ -473,7 +473,7 @@ Start spacing
 
 The register file and the header register hold an event until its network input buffer is loaded at cycle 120 (``T_LOAD``). The next event's start marker clears the valid bits and loads the header register. A start beat on the port in cycle S is in the input registers in cycle S + 1 and is passed by the receiver in cycle S + 2, at whose end the clear and the load take effect. The reads at cycle 120 are therefore safe when S + 2 is at least 120, that is for S of 118 or more. G = 128 leaves ten cycles in hand. The next event's first register-file write comes later still, because its first cluster needs beat 9.
 
-An event may span up to P - G cycles from its start marker to its end marker, which is 960 cycles at N = 4 against the 136 cycles of an event without idle cycles.
+At the full rate, with each end marker P cycles after the previous one, an event can span at most P - G cycles from its start marker to its end marker, which is 960 cycles at N = 4 against the 136 cycles of an event without idle cycles. A longer span is legal whenever both spacing rules hold.
 
 Interval and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -516,7 +516,7 @@ The network phase runs from the load at cycle 120 to the record's last beat at c
      - 24
      - 20
      - 12
-   * - longest event span P - G
+   * - longest event span at the full rate, P - G
      - 960
      - 448
      - 192
