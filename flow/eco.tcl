@@ -16,6 +16,11 @@ if {[info exists ::env(ECO_SETUP_MOVES)]} { set setup_moves $::env(ECO_SETUP_MOV
 # ends that meet its margin narrowly, which would add cells all over a layout that only has one miss
 set eco_hold_margin 0.0
 
+# a load that broke the slew limit this far (um) from its driver after design repair gets a buffer halfway,
+# because sizing the driver cannot make a long wire fast
+set far_load_distance 400.0
+set far_load_buffer sg13g2_buf_4
+
 # a cell of a failing setup path that stands this far (um) outside the box of its nets' other pins was placed astray
 set stray_distance 50.0
 
@@ -61,6 +66,7 @@ proc eco_timing {} {
     }
     dict set summary $limit [llength $pins]
     dict set summary $limit,clock $clock_pins
+    dict set summary $limit,pins $pins
   }
   return $summary
 }
@@ -290,6 +296,29 @@ foreach net [signal_nets] {
 global_route -start_incremental
 if {[dict get $needed limits]} {
   repair_design_all_nets
+  set far_loads 0
+  foreach name [dict get $before slew,pins] {
+    if {[sta::is_clock [sta::find_pin $name]]} continue
+    lassign [split $name /] inst_name pin_name
+    set load [[$block findInst $inst_name] findITerm $pin_name]
+    if {$load eq "NULL"} continue
+    set driver ""
+    foreach iterm [[$load getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$load getAvgXY] found load_x load_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
+    if {$distance < $far_load_distance} continue
+    set location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $far_load_buffer -load_pins [get_pins $name] -location $location \
+      -buffer_name far_load -net_name far_load_net
+    puts [format "eco: far load %s, %.1f um from %s, buffered at %.1f %.1f" $name $distance \
+      [[$driver getInst] getName] {*}$location]
+    incr far_loads
+  }
+  puts "eco: $far_loads far loads buffered"
 }
 # cells that stay keep their size and place, so that only new and larger cells need room
 if {[dict get $needed setup]} {
