@@ -183,3 +183,19 @@ One row for each run that decided something. Slacks are in ns at the slow corner
      - 1 track
      - 0
      - 1.124 mm2 cells, 51.87%
+   * - mended ring bridge, first layout of the new netlist, working checkout (release-1.4)
+     - ``signoff run --only slack,electrical`` of both grades: slack PASS, electrical FAIL (one pin, 0.601 against 0.59 ns, at the end of 647 um of wire)
+     - +1.131 at 7.5 ns, +0.297 at 6.666 ns
+     - 0
+     - +0.052 (fast)
+     - 3 tracks
+     - 0
+     - 1.123 mm2 cells, 51.84%
+   * - release 1.4, commit af52a90, clean checkout, new layout of the mended ring bridge (release-1.4)
+     - ``make signoff`` exit 0 (both grades PASS, own checks all passed); release run of both grades PASS
+     - +1.131 at 7.5 ns, +0.297 at 6.666 ns (fill not extracted; -0.057 with it in the project's timing)
+     - 0
+     - +0.052 (fast)
+     - 3 tracks
+     - 0
+     - 1.123 mm2 cells, 51.84%
