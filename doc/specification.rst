@@ -738,7 +738,7 @@ The drop therefore sets neither the width nor the pitch, and both are taken as s
 
 In run fixed-outline the sustained workload drew 8.62 mW, and the drop was 1.78 mV (0.15%) on VDD and 1.18 mV (0.10%) on VSS, with at most 0.06 mV at the SRAMs' supply pins. The table's even current density misses where the worst VDD point lies, at a cluster of clock tree buffers near (1129, 1081) um, where one rail carries up to 69 uA from the stacks 200 um apart. Those buffers toggle at the clock rate in the workload already, so at the current bound the drop grows by about the 5.2 mV of the table, to about 0.6%, within the slice's 1%.
 
-The bound was estimated again on the filled layout of release 1.3 (``make current-bound``, run release-1.3), with the same activity, the parasitics of the fill counted as grounded metal, and each corner's own libraries. The current is the power over that corner's supply.
+The bound was estimated again on the filled layout of release 1.4 (``make current-bound``, run release-1.4), with the same activity, the parasitics of the fill counted as grounded metal, and each corner's own libraries. The current is the power over that corner's supply.
 
 .. list-table::
    :header-rows: 1
@@ -749,15 +749,15 @@ The bound was estimated again on the filled layout of release 1.3 (``make curren
      - slow (1.08 V)
      - fast (1.32 V)
    * - 133 MHz
-     - 207 mW, 173 mA
-     - 189 mW, 175 mA
-     - 255 mW, 193 mA
+     - 209 mW, 174 mA
+     - 191 mW, 176 mA
+     - 257 mW, 195 mA
    * - 150 MHz
-     - 233 mW, 194 mA
-     - 212 mW, 197 mA
-     - 287 mW, 217 mA
+     - 235 mW, 196 mA
+     - 214 mW, 198 mA
+     - 289 mW, 219 mA
 
-The fast corner draws the most, because the switching energy grows with the supply, and leakage is small at every corner. At 150 MHz and the fast corner the bound exceeds the 200 mA for which the straps are sized by 9%. At 217 mA the table's drop grows in proportion to 5.6 mV (0.47%), within the slice's 12 mV, and the busiest crossing carries 5.4 mA, within the 10 mA of one TopVia2 cut, so the width and pitch stand for both grades. The sustained workload draws 7 to 9 mA at every corner and grade (integration notes, section Power).
+The fast corner draws the most, because the switching energy grows with the supply, and leakage is small at every corner. At 150 MHz and the fast corner the bound exceeds the 200 mA for which the straps are sized by 10%. At 219 mA the table's drop grows in proportion to 5.7 mV (0.47%), within the slice's 12 mV, and the busiest crossing carries 5.5 mA, within the 10 mA of one TopVia2 cut, so the width and pitch stand for both grades. The sustained workload draws 6 to 9 mA at every corner and grade (integration notes, section Power).
 
 The first set lies west of ``u_param_sram0``, because the rows between the core's west edge and that SRAM's halo reach no other strap. The rows in the gap between the two parameter SRAMs reach no set either, so the power grid adds one short pair of straps over them (VDD at x = 868.0 um and VSS at 890.8 um). The pair runs down to the first full-width rows below the SRAMs' halos and is fed through their via stacks, so the chip need not connect it.
 
