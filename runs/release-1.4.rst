@@ -470,6 +470,8 @@ CI
     PASS early (160 s): make early
     ci: 15 passed, 0 failed
 
+After the release runs, ``.ci/run`` on a fresh clone of commit db4e539 (this record, the rewritten rows and the documents), with an empty HOME, passed 15 of 15 steps in 7.2 min.
+
 Not run, and what stays open
 ----------------------------
 
