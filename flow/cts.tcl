@@ -7,6 +7,11 @@ proc arrival {pin corner} {
   return ""
 }
 
+# the tree builder can leave a weak buffer on a long net, so a clock net whose slowest load transition exceeds this
+# (ns, slow corner, estimated wires) gets a stronger driver: it keeps 0.05 ns from the SDC's limit on clock paths,
+# since routing added up to 0.047 ns to the estimated transition of a clock net
+set clock_slew_target 0.20
+
 # a buffer at every port that meets logic directly, kept through the repairs
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -38,6 +43,7 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+size_clock_drivers "cts: after the tree" $clock_slew_target 1
 
 # each SRAM hangs on the tree net that reaches it about sram_clock_lead before the registers' mean arrival
 # A_DOUT launches 5.1 to 5.3 ns after the clock at the slow corner and loads only the dout_q bank, and the SRAM
@@ -103,6 +109,7 @@ foreach inst [$block getInsts] {
 puts "cts: $gate_buffers clock gates with a buffer beside them"
 
 estimate_parasitics -placement
+size_clock_drivers "cts: after the SRAM and clock gate buffers" $clock_slew_target 1
 set report [open $flow_dir/07_cts.clock.rpt w]
 puts $report [format "register mean arrival, slow corner: %.3f ns" $register_mean]
 foreach corner {slow fast} {

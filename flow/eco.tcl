@@ -16,10 +16,18 @@ if {[info exists ::env(ECO_SETUP_MOVES)]} { set setup_moves $::env(ECO_SETUP_MOV
 # ends that meet its margin narrowly, which would add cells all over a layout that only has one miss
 set eco_hold_margin 0.0
 
+# design repair aims this far (percent) under the slew limit, since the fill that follows raised a repaired net's
+# transition by 7%
+set eco_slew_margin 10
+
 # a load that broke the slew limit this far (um) from its driver after design repair gets a buffer halfway,
 # because sizing the driver cannot make a long wire fast
 set far_load_distance 400.0
 set far_load_buffer sg13g2_buf_4
+
+# a clock net whose slowest load transition on extracted wires exceeds this (ns) gets a stronger driver, which keeps
+# 0.03 ns of the SDC's limit on clock paths for the rerouting and the fill that follow
+set eco_clock_slew_target 0.22
 
 # a cell of a failing setup path that stands this far (um) outside the box of its nets' other pins was placed astray
 set stray_distance 50.0
@@ -68,6 +76,7 @@ proc eco_timing {} {
     dict set summary $limit,clock $clock_pins
     dict set summary $limit,pins $pins
   }
+  dict set summary clock_nets [expr {[llength [clock_net_slews $::eco_clock_slew_target]] / 2}]
   return $summary
 }
 
@@ -84,7 +93,8 @@ proc limit_violators {check count} {
   return $pins
 }
 
-# clock nets are left to the tree, which design repair does not touch, so their violations start no repair
+# design repair does not touch clock nets, so their violations of the limits start none; a clock net over the
+# clock target starts the sizing of clock buffers instead
 proc repairs_needed {timing} {
   set limits 0
   foreach limit {slew capacitance fanout} {
@@ -92,6 +102,7 @@ proc repairs_needed {timing} {
   }
   return [dict create \
     limits [expr {"limits" in $::repairs && $limits > 0}] \
+    clock [expr {"limits" in $::repairs && [dict get $timing clock_nets] > 0}] \
     setup [expr {"setup" in $::repairs && [dict get $timing max] < 0.0}] \
     hold [expr {"hold" in $::repairs && [dict get $timing min] < 0.0}]]
 }
@@ -108,6 +119,7 @@ proc report_eco_timing {when summary} {
   puts [format "eco: %s limits slew %d, capacitance %d, fanout %d violations, %d, %d and %d of them on clock nets" \
     $when [dict get $summary slew] [dict get $summary capacitance] [dict get $summary fanout] \
     [dict get $summary slew,clock] [dict get $summary capacitance,clock] [dict get $summary fanout,clock]]
+  puts [format "eco: %s %d clock nets over %.2f ns" $when [dict get $summary clock_nets] $::eco_clock_slew_target]
 }
 
 proc cell_state {inst} {
@@ -231,7 +243,7 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 
 set needed [repairs_needed $before]
-if {![dict get $needed limits] && ![dict get $needed setup] && ![dict get $needed hold]} {
+if {![dict get $needed limits] && ![dict get $needed clock] && ![dict get $needed setup] && ![dict get $needed hold]} {
   pass_through
 }
 
@@ -294,8 +306,11 @@ foreach net [signal_nets] {
 }
 
 global_route -start_incremental
+if {[dict get $needed clock]} {
+  size_clock_drivers "eco" $eco_clock_slew_target 0
+}
 if {[dict get $needed limits]} {
-  repair_design_all_nets
+  repair_design_all_nets -slew_margin $eco_slew_margin
   set far_loads 0
   foreach name [dict get $before slew,pins] {
     if {[sta::is_clock [sta::find_pin $name]]} continue

@@ -98,9 +98,9 @@ proc restore_ties {lifted} {
   }
 }
 
-proc repair_design_all_nets {} {
+proc repair_design_all_nets {args} {
   set lifted [lift_ties]
-  repair_design
+  repair_design {*}$args
   restore_ties $lifted
   strengthen_static_tree test_mode
 }
@@ -132,6 +132,57 @@ proc strengthen_static_tree {port} {
     }
   }
   puts "strengthened $resized buffers and inverters behind $port"
+}
+
+# clock buffers by the slowest transition at their loads (ns, at any corner), those over the target first
+proc clock_net_slews {target} {
+  set over {}
+  foreach inst [$::block getInsts] {
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    if {![sta::is_clock [sta::find_pin [$inst getName]/X]]} continue
+    set worst 0.0
+    foreach iterm [[$out getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst > $target} { lappend over $inst $worst }
+  }
+  return $over
+}
+
+# raises the drive of each clock buffer whose net is over the target, one size a round, until none is over or the
+# strongest size is reached; kept buffers are sized too; with estimate set, wires are estimated again each round,
+# and without it the parasitics that were read stay on the nets, whose wires sizing does not change
+proc size_clock_drivers {when target estimate} {
+  set sizes {1 2 4 8 16}
+  set resized 0
+  for {set round 0} {$round < [llength $sizes]} {incr round} {
+    set swaps 0
+    foreach {inst slew} [clock_net_slews $target] {
+      regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size
+      set next [expr {[lsearch -exact $sizes $size] + 1}]
+      if {$next == 0 || $next >= [llength $sizes]} continue
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $sizes $next]]
+      $inst setDoNotTouch $kept
+      incr swaps
+    }
+    if {!$swaps} break
+    incr resized $swaps
+    if {$estimate} { estimate_parasitics -placement }
+  }
+  set over [clock_net_slews $target]
+  foreach {inst slew} $over {
+    puts [format "%s, %s drives a load transition of %.3f ns as %s" $when [$inst getName] $slew \
+      [[$inst getMaster] getName]]
+  }
+  puts [format "%s, %d clock buffer sizes raised, %d clock nets over %.2f ns" $when $resized \
+    [expr {[llength $over] / 2}] $target]
+  return $resized
 }
 
 proc save_stage {name} {
