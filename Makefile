@@ -201,7 +201,7 @@ FINAL_GDS := $(FLOW_DIR)/10_finish.gds
 FINAL_PNG := $(FLOW_DIR)/10_finish.png
 SIGNOFF_TIMEOUT ?= 10800
 
-.PHONY: cts route eco fill test-eco test-eco-buffer test-eco-hold test-eco-no-change gds signoff own-checks slack check-final test-check-final antenna-strict density test-density
+.PHONY: cts route eco fill test-eco test-eco-buffer test-eco-hold test-eco-clock test-eco-no-change gds signoff own-checks slack check-final test-check-final antenna-strict density test-density
 
 cts: $(CTS_DB)
 
@@ -286,6 +286,17 @@ test-eco-hold: $(ECO_BASE) flow/eco.tcl tests/cases/eco_short_path.tcl tests/eco
 	$(call eco_field,$(ECO_TEST_DIR)/short_path/09_eco.log,setup_worst_after,$(NOT_NEGATIVE))
 	$(call eco_field,$(ECO_TEST_DIR)/short_path/09_eco.log,hold_cells,$(COUNT))
 	$(call eco_field,$(ECO_TEST_DIR)/short_path/09_eco.log,router_violations,0)
+
+# the stage must raise the drive of a leaf clock buffer that was set to the weakest size, until no clock net is
+# over its clock target, routed clean
+test-eco-clock: $(ECO_BASE) flow/eco.tcl tests/cases/eco_weak_clock.tcl tests/eco/extract.tcl
+	$(call eco_case,tests/cases/eco_weak_clock.tcl,$(ECO_TEST_DIR)/weak_clock)
+	$(call eco_field,$(ECO_TEST_DIR)/weak_clock/09_eco.log,clock_nets_before,$(COUNT))
+	$(call eco_field,$(ECO_TEST_DIR)/weak_clock/09_eco.log,clock_nets_after,0)
+	$(call eco_field,$(ECO_TEST_DIR)/weak_clock/09_eco.log,resized,$(COUNT))
+	$(call eco_field,$(ECO_TEST_DIR)/weak_clock/09_eco.log,setup_worst_after,$(NOT_NEGATIVE))
+	$(call eco_field,$(ECO_TEST_DIR)/weak_clock/09_eco.log,hold_worst_after,$(NOT_NEGATIVE))
+	$(call eco_field,$(ECO_TEST_DIR)/weak_clock/09_eco.log,router_violations,0)
 
 # the stage must pass a layout that needs nothing on unchanged; its own result is such a layout, whereas the routed
 # layout still has limit violations for the stage to repair

@@ -25,9 +25,12 @@ set eco_slew_margin 10
 set far_load_distance 400.0
 set far_load_buffer sg13g2_buf_4
 
-# a clock net whose slowest load transition on extracted wires exceeds this (ns) gets a stronger driver, which keeps
-# 0.03 ns of the SDC's limit on clock paths for the rerouting and the fill that follow
+# clock nets are sized until their slowest load transition on extracted wires is within this target (ns), which
+# keeps 0.03 ns of the SDC's limit on clock paths for the rerouting and the fill that follow; on a layout without
+# fill a clock net over the target starts the sizing, and on a filled one, whose fill is counted, only a clock net
+# over the SDC's limit does
 set eco_clock_slew_target 0.22
+set eco_clock_slew_limit 0.25
 
 # a cell of a failing setup path that stands this far (um) outside the box of its nets' other pins was placed astray
 set stray_distance 50.0
@@ -77,6 +80,7 @@ proc eco_timing {} {
     dict set summary $limit,pins $pins
   }
   dict set summary clock_nets [expr {[llength [clock_net_slews $::eco_clock_slew_target]] / 2}]
+  dict set summary clock_nets_over_limit [expr {[llength [clock_net_slews $::eco_clock_slew_limit]] / 2}]
   return $summary
 }
 
@@ -94,7 +98,7 @@ proc limit_violators {check count} {
 }
 
 # design repair does not touch clock nets, so their violations of the limits start none; a clock net over the
-# clock target starts the sizing of clock buffers instead
+# clock target, or on a filled layout over the limit, starts the sizing of clock buffers instead
 proc repairs_needed {timing} {
   set limits 0
   foreach limit {slew capacitance fanout} {
@@ -102,7 +106,7 @@ proc repairs_needed {timing} {
   }
   return [dict create \
     limits [expr {"limits" in $::repairs && $limits > 0}] \
-    clock [expr {"limits" in $::repairs && [dict get $timing clock_nets] > 0}] \
+    clock [expr {"limits" in $::repairs && [dict get $timing [expr {$::filled ? "clock_nets_over_limit" : "clock_nets"}]] > 0}] \
     setup [expr {"setup" in $::repairs && [dict get $timing max] < 0.0}] \
     hold [expr {"hold" in $::repairs && [dict get $timing min] < 0.0}]]
 }
@@ -119,7 +123,8 @@ proc report_eco_timing {when summary} {
   puts [format "eco: %s limits slew %d, capacitance %d, fanout %d violations, %d, %d and %d of them on clock nets" \
     $when [dict get $summary slew] [dict get $summary capacitance] [dict get $summary fanout] \
     [dict get $summary slew,clock] [dict get $summary capacitance,clock] [dict get $summary fanout,clock]]
-  puts [format "eco: %s %d clock nets over %.2f ns" $when [dict get $summary clock_nets] $::eco_clock_slew_target]
+  puts [format "eco: %s %d clock nets over %.2f ns, %d over %.2f ns" $when [dict get $summary clock_nets] \
+    $::eco_clock_slew_target [dict get $summary clock_nets_over_limit] $::eco_clock_slew_limit]
 }
 
 proc cell_state {inst} {
@@ -207,7 +212,8 @@ proc stray_cells {} {
   return $strays
 }
 
-# one line of names and values for scripts, counts first, then slacks in ns and the run time
+# one line of names and values for scripts: counts first, then slacks in ns, the clock nets over the clock target
+# and the run time
 set summary_counts {resized buffers hold_cells removed moved rerouted router_violations antenna_violations}
 
 proc report_summary {counts before after} {
@@ -221,6 +227,8 @@ proc report_summary {counts before after} {
         $check $when [dict get $timing $kind,total]]
     }
   }
+  append line [format " clock_nets_before %d clock_nets_after %d" [dict get $before clock_nets] \
+    [dict get $after clock_nets]]
   append line " seconds [expr {[clock seconds] - $::start_time}]"
   puts $line
 }
@@ -236,6 +244,7 @@ proc pass_through {} {
   exit 0
 }
 
+set filled [expr {[llength [$block getFills]] > 0}]
 extract_routed 09_eco_before
 set before [eco_timing]
 report_eco_timing before $before
@@ -249,7 +258,6 @@ if {![dict get $needed limits] && ![dict get $needed clock] && ![dict get $neede
 
 # a filled layout gives up its fill and filler cells for the edits and gets them back once routed, so that the
 # fill changes only round the new wires and cells
-set filled [expr {[llength [$block getFills]] > 0}]
 if {$filled} {
   set fill_before [fill_shapes]
   remove_metal_fill
@@ -307,7 +315,7 @@ foreach net [signal_nets] {
 
 global_route -start_incremental
 if {[dict get $needed clock]} {
-  size_clock_drivers "eco" $eco_clock_slew_target 0
+  size_clock_drivers "eco: clock nets" $eco_clock_slew_target 0
 }
 if {[dict get $needed limits]} {
   repair_design_all_nets -slew_margin $eco_slew_margin
