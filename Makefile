@@ -353,7 +353,8 @@ signoff: $(FINAL_GDS) $(FINAL_PNG)
 
 # the project's own checks of the routed layout, which make signoff runs beside the sign-off;
 # every check runs, and the target fails if any failed
-OWN_CHECKS := check-final check-power-sources scan-sim scan-sim-final reset-sim prove-mutant paths check-reset-output
+OWN_CHECKS := check-final check-power-sources scan-sim scan-sim-final reset-sim prove-mutant paths check-reset-output \
+  check-limits test-check-limits
 
 own-checks: $(FINAL_GDS)
 	status=0; \
@@ -432,6 +433,35 @@ $(PATHS_DIR)$(GRADE_SUFFIX_$(1))/%.rpt: $(FINAL_DEF) scripts/routed_paths.tcl $(
 	  sta -no_splash -exit scripts/routed_paths.tcl > $$(basename $$@).log 2>&1 || { tail -5 $$(basename $$@).log; exit 1; }
 endef
 $(foreach grade,$(GRADES),$(eval $(call routed_paths,$(grade))))
+
+# every pin within the transition, capacitance and fanout limits of Liberty and of the mode SDCs, the clock-path
+# transition limit among them, on the flow's extraction of the routed layout, each grade, mode and corner alone
+LIMITS_DIR ?= $(BUILD)/limits
+
+.PHONY: check-limits test-check-limits
+check-limits: $(FINAL_DEF) scripts/check_limits.tcl $(MODE_SDCS)
+	@mkdir -p $(foreach grade,$(GRADES),$(LIMITS_DIR)$(GRADE_SUFFIX_$(grade)))
+	status=0; \
+	for grade in $(GRADES); do \
+	  case $$grade in 133) suffix=; period=$(GRADE_PERIOD_133);; *) suffix=_$$grade; period=$(GRADE_PERIOD_150);; esac; \
+	  for mode in func ring shift; do for corner in slow fast; do \
+	    report=$(LIMITS_DIR)$$suffix/$$mode.$$corner; \
+	    NETLIST=$(FLOW_DIR)/10_finish.v SPEF=$(FLOW_DIR)/10_finish.$$corner.spef CORNER=$$corner MODE=$$mode \
+	      PERIOD=$$period OUT=$$report.rpt sta -no_splash -exit scripts/check_limits.tcl > $$report.log 2>&1 \
+	      || { tail -n 3 $$report.log; status=1; }; \
+	    grep "^check-limits: $$mode $$corner " $$report.log || status=1; \
+	  done; done; \
+	done; \
+	exit $$status
+
+# the check must fail on a clock-path transition limit that the routed clock tree breaks
+test-check-limits: $(FINAL_DEF) scripts/check_limits.tcl tests/cases/limits_tight_clock.sdc
+	@mkdir -p $(LIMITS_DIR)/tight
+	! NETLIST=$(FLOW_DIR)/10_finish.v SPEF=$(FLOW_DIR)/10_finish.slow.spef CORNER=slow MODE=func \
+	  PERIOD=$(GRADE_PERIOD_133) EXTRA_SDC=tests/cases/limits_tight_clock.sdc OUT=$(LIMITS_DIR)/tight/func.slow.rpt \
+	  sta -no_splash -exit scripts/check_limits.tcl > $(LIMITS_DIR)/tight/func.slow.log 2>&1
+	grep -E "^check-limits: func slow .* clock_slew [1-9][0-9]*," $(LIMITS_DIR)/tight/func.slow.log
+	grep "^check-limits: FAIL" $(LIMITS_DIR)/tight/func.slow.log
 
 # the same paths on parasitics from one extraction script, with the fill counted as grounded metal and without it,
 # since the sign-off's extraction passes over fill
