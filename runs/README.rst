@@ -199,3 +199,19 @@ One row for each run that decided something. Slacks are in ns at the slow corner
      - 3 tracks
      - 0
      - 1.123 mm2 cells, 51.84%
+   * - clock nets within the 0.25 ns clock-path limit, layouts of the working checkout (release-1.4.1)
+     - ``signoff run --only slack,electrical`` of both grades PASS; worst clock pin 0.222 ns at the slow corner (0.303 ns in release 1.4's layout, on the flow's extraction)
+     - +1.217 at 7.5 ns, +0.383 at 6.666 ns
+     - 0
+     - +0.038 (fast)
+     - 2 tracks
+     - 0
+     - 1.125 mm2 cells, 51.92%
+   * - release 1.4.1, commit 249cb25, clean checkout, release 1.4's netlist laid out anew from the clock tree on (release-1.4.1)
+     - ``make signoff`` exit 0 (both grades PASS, own checks all passed); release run of both grades PASS
+     - +1.217 at 7.5 ns, +0.383 at 6.666 ns (fill not extracted; -0.092 with it in the project's timing)
+     - 0
+     - +0.038 (fast)
+     - 2 tracks
+     - 0
+     - 1.125 mm2 cells, 51.92%
