@@ -11,7 +11,7 @@ The slice is a rectangle of 2393.28 x 1198.26 um (2,867,772 um2), its long side 
 Speed grades
 ------------
 
-The slice comes in two speed grades, 133 MHz (``core_clk`` at 7.5 ns) and 150 MHz (6.666 ns), which are the same layout and the same views. The chip picks a grade by the period at which it clocks ``core_clk`` and by the chip SDC files that it reads. Release 1.4 signs off both grades on one filled GDS (SIGNOFF PASS for each, also with ``--release``, run record release-1.4), so the chip team may order either. It is a new layout, on the floorplan of the earlier releases, of the RTL with the ring bridge's access decision mended (interface document, section Concurrent requests), with decap cells in place of most filler cells and with metal fill (section Metal fill and density), signed off on the kit's own Liberty of the standard cells (revision 0.1.4), from which the Liberty models are written too (specification, section Cell library). Release 1.3.1 signed off release 1.3's layout with the same fill, release 1.2 both grades on that layout without fill, and release 1.1 the 133 MHz grade alone. Views of earlier releases must not be mixed with release 1.4's.
+The slice comes in two speed grades, 133 MHz (``core_clk`` at 7.5 ns) and 150 MHz (6.666 ns), which are the same layout and the same views. The chip picks a grade by the period at which it clocks ``core_clk`` and by the chip SDC files that it reads. Release 1.4.1 signs off both grades on one filled GDS (SIGNOFF PASS for each, also with ``--release``, run record release-1.4.1), so the chip team may order either. It is release 1.4's netlist laid out anew from the clock tree on, so that every clock net keeps the SDCs' 0.25 ns transition limit on clock paths, which release 1.4's tree broke at six pins. Release 1.4 is a new layout, on the floorplan of the earlier releases, of the RTL with the ring bridge's access decision mended (interface document, section Concurrent requests), with decap cells in place of most filler cells and with metal fill (section Metal fill and density), signed off on the kit's own Liberty of the standard cells (revision 0.1.4), from which the Liberty models are written too (specification, section Cell library). Release 1.3.1 signed off release 1.3's layout with the same fill, release 1.2 both grades on that layout without fill, and release 1.1 the 133 MHz grade alone. Views of earlier releases must not be mixed with release 1.4.1's.
 
 Each grade is signed off at the kit's corners below and nowhere else. Setup, transitions and capacitances hold at the slow corner, hold at the slow and the fast corner, and power and drop are given at the typical corner. A chip that runs the slice outside 1.08 to 1.32 V or outside -40 to 125 C runs it where neither grade is signed off.
 
@@ -32,14 +32,14 @@ Each grade is signed off at the kit's corners below and nowhere else. Setup, tra
      - 225 ps setup, 50 ps hold
      - 225 ps setup, 50 ps hold
    * - setup, slow corner (1.08 V, 125 C), 5% on-chip variation
-     - +1.131 ns
-     - +0.297 ns
+     - +1.217 ns
+     - +0.383 ns
    * - hold, fast corner (1.32 V, -40 C)
-     - +0.052 ns
-     - +0.052 ns
+     - +0.038 ns
+     - +0.038 ns
    * - change with the fill counted as grounded metal (the project's extraction and timing)
-     - setup -0.057 ns, hold +0.016 ns
-     - setup -0.057 ns, hold +0.016 ns
+     - setup -0.092 ns, hold +0.021 ns
+     - setup -0.092 ns, hold +0.021 ns
    * - ``ev_*`` budget of the chip, from the hit receiver's clock to the slice's pin
      - 3.0 ns (the slice keeps 4.5 ns)
      - 3.0 ns (the slice keeps 3.666 ns)
@@ -53,16 +53,16 @@ Each grade is signed off at the kit's corners below and nowhere else. Setup, tra
      - 8.70 us and 8.16 us (1,160 and 1,088 cycles)
      - 7.73 us and 7.25 us (the same cycles)
    * - power on the sustained workload, typical corner
-     - 8.12 mW (8.32 mW with the fill)
-     - 9.08 mW (9.31 mW with the fill)
+     - 8.15 mW (8.36 mW with the fill)
+     - 9.12 mW (9.35 mW with the fill)
    * - current bound for the chip's grid (vectorless, every net at half the clock rate, with the fill), typical and fast corner
-     - 209 mW, 174 mA; 257 mW, 195 mA
-     - 235 mW, 196 mA; 289 mW, 219 mA
+     - 210 mW, 175 mA; 258 mW, 195 mA
+     - 236 mW, 197 mA; 290 mW, 220 mA
    * - worst static drop from the TopMetal2 crossings, VDD and VSS
-     - 0.24% and 0.10%
-     - 0.27% and 0.12%
+     - 0.14% and 0.10%
+     - 0.16% and 0.11%
 
-The slacks, power and drop are those of release 1.4's whole sign-off runs (run record release-1.4), whose extraction passes over the fill. The sign-off times the kit's revision 0.1.4 of the cells' Liberty since release 1.3.1 (release 1.3's sign-off timed the flow platform's older copy, revision 0.1.3, which read 0.163 ns more setup slack on that layout), and the chip should time the slice's models with revision 0.1.4 too. The change with the fill comes from the project's own extraction, which counts each fill shape as grounded metal, and its own timing of the routed paths (``make fill-timing``, run release-1.4), on the same Liberty as the sign-off: both grades keep setup and hold at every corner and mode with the fill (setup +1.074 and +0.240 ns). The power with the fill comes from the same extraction (``make current-bound``, run release-1.4). The port budgets count from the mean arrival of each clock at the slice's registers, as section Timing at the ports explains; the chip SDC of each grade carries them against the clock pin. The budgets of the chip are the same in ns at both grades, so at 150 MHz the whole shortening of the period falls inside the slice, which the sign-off of that grade covers. The current bounds are estimated on the released, filled layout (specification, section Power): at 150 MHz and the fast corner the bound is 219 mA, 10% over the 200 mA for which the slice's straps are sized, which the straps still carry within the slice's share of the drop (section Power).
+The slacks, power and drop are those of release 1.4.1's whole sign-off runs (run record release-1.4.1), whose extraction passes over the fill. The sign-off times the kit's revision 0.1.4 of the cells' Liberty since release 1.3.1 (release 1.3's sign-off timed the flow platform's older copy, revision 0.1.3, which read 0.163 ns more setup slack on that layout), and the chip should time the slice's models with revision 0.1.4 too. The change with the fill comes from the project's own extraction, which counts each fill shape as grounded metal, and its own timing of the routed paths (``make fill-timing``, run release-1.4.1), on the same Liberty as the sign-off: both grades keep setup and hold at every corner and mode with the fill (setup +1.125 and +0.291 ns). The power with the fill comes from the same extraction (``make current-bound``, run release-1.4.1). The port budgets count from the mean arrival of each clock at the slice's registers, as section Timing at the ports explains; the chip SDC of each grade carries them against the clock pin. The budgets of the chip are the same in ns at both grades, so at 150 MHz the whole shortening of the period falls inside the slice, which the sign-off of that grade covers. The current bounds are estimated on the released, filled layout (specification, section Power): at 150 MHz and the fast corner the bound is 220 mA, 10% over the 200 mA for which the slice's straps are sized, which the straps still carry within the slice's share of the drop (section Power).
 
 Views
 -----
@@ -174,7 +174,7 @@ The chip must deliver ``ring_clk`` to neighbouring slices with a skew smaller th
 Timing at the ports
 -------------------
 
-The budgets are external delays counted from the mean arrival of the clock at the slice's registers, which lies 1.94 ns after the ``core_clk`` pin at the slow corner and 0.83 ns at the fast corner, and 1.37 ns and 0.60 ns after the ``ring_clk`` pin (release 1.4, from the views' arrival tables). The layout of releases 1.1 to 1.3.1 had 1.67, 0.74, 1.33 and 0.58 ns, so the chip's tree must be balanced against release 1.4's views. The Liberty models of ``make views`` give the same paths against the clock pin, which is what the chip's timing uses. Skew between the clock at the slice and at the hit receiver, the merger or the neighbouring slice is the chip's to absorb.
+The budgets are external delays counted from the mean arrival of the clock at the slice's registers, which lies 1.85 ns after the ``core_clk`` pin at the slow corner and 0.82 ns at the fast corner, and 1.34 ns and 0.61 ns after the ``ring_clk`` pin (release 1.4.1, from the views' arrival tables). Release 1.4's layout had 1.94, 0.83, 1.37 and 0.60 ns, and that of releases 1.1 to 1.3.1 had 1.67, 0.74, 1.33 and 0.58 ns, so the chip's tree must be balanced against release 1.4.1's views. The Liberty models of ``make views`` give the same paths against the clock pin, which is what the chip's timing uses. Skew between the clock at the slice and at the hit receiver, the merger or the neighbouring slice is the chip's to absorb.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +210,7 @@ Clocks and resets
 ``core_clk`` (133 MHz, or 150 MHz in the faster grade) and ``ring_clk`` (20 MHz) are asynchronous, and ``ring_clk`` may be stopped in functional use. Both come from the chip's clock network as free-running clocks with a duty cycle near 50%. The slice builds its own trees behind each clock pin, and ``core_clk`` enters the four slices with the skew that the chip's tree gives, which the port budgets above leave to the chip. A core reset alone clears the event path, the record port and the status counters, and keeps the configuration and the SRAM contents, so processing resumes with the same setup. A record in progress is cut off without ``rec_end``, and events in flight send no record. A ring reset alone clears the ring window and its request and leaves the core running. Both together, as at power-on, also clear the configuration and set ``stop`` (interface document, section Resets). Both reset inputs assert asynchronously and are released through synchronizers inside the slice, so the chip needs no reset timing of its own beyond these rules:
 
 - A reset release counts for a clock edge only if it reaches the pin at least 2.0 ns before that edge (interface document, section Resets). The first transfer after a reset is accepted at the second edge after the one that counts.
-- A core reset clears ``rec_valid`` asynchronously within 7.5 ns of ``core_rst_n`` falling (4.1 ns at the slow corner and 1.6 ns at the fast corner in the layout of release 1.4). The other record lines change only at ``core_clk`` edges, so a beat that the merger takes with ``rec_valid`` high is always whole. Where the fall of ``rec_valid`` meets the merger's capture edge, the merger's flip-flop may go metastable, as for any reset asserted asynchronously into a domain that stays running.
+- A core reset clears ``rec_valid`` asynchronously within 7.5 ns of ``core_rst_n`` falling (4.4 ns at the slow corner and 1.8 ns at the fast corner in the layout of release 1.4.1). The other record lines change only at ``core_clk`` edges, so a beat that the merger takes with ``rec_valid`` high is always whole. Where the fall of ``rec_valid`` meets the merger's capture edge, the merger's flip-flop may go metastable, as for any reset asserted asynchronously into a domain that stays running.
 - The core reset must be held for at least one ``core_clk`` period (interface document, section Resets). The ring refuses core commands with reply 0xA from at most four ``core_clk`` periods plus three ``ring_clk`` periods after ``core_rst_n`` falls (eight ``core_clk`` plus six ``ring_clk`` periods when it still answers an earlier core reset) until at most ten ``ring_clk`` periods after the reset ends, or ten ``ring_clk`` periods plus eight ``core_clk`` periods with a ``core_clk`` period longer than the grades'. A command taken after ``core_rst_n`` falls and before the refusal starts ends as failed (state 4) without effect. The master sends a refused or failed command again.
 - The ring resets of all four slices must be asserted together, and the master must send no frame while they are asserted, because a slice whose ring is reset in mid-frame passes the cut head of the frame to the slice above.
 - A reset of one domain alone must not overlap the other reset, because any overlap of the two clears the configuration.
@@ -236,7 +236,7 @@ The slice has one supply, VDD at 1.2 V, with VSS. Its supply pins are vertical T
 - straps at least 4 um wide, so that each crossing holds two TopVia2 cuts on the 2.2 um pin;
 - TopVia2 at every crossing of a strap with a pin of its net.
 
-The slice's static drop is analysed with the sources at these crossings alone, with the sparsest grid allowed (VDD straps every 200 um from 200 um above the south edge, VSS from 100 um), on the sustained workload at the typical corner. The 3% drop of each rail is shared between the levels: the slice takes 1% (12 mV) from the crossings to its cells, and the chip has 2% (24 mV) from its supply down to the crossings, TopVia2 included. The grid inside the slice is sized for a bound of 200 mA, at which the busiest crossing carries 5.0 mA. On the filled layout of release 1.4 the vectorless bound is 174 mA at 133 MHz and 196 mA at 150 MHz at the typical corner, and at most 195 mA and 219 mA at the fast corner (``make current-bound``, run release-1.4). At 219 mA the busiest crossing carries 5.5 mA, within one TopVia2 cut, and the slice's drop stays within its share (specification, section Power), so the chip may plan its grid for 220 mA into each slice. The sign-off gives, on the sustained workload at the typical corner, for the layout without fill (release 1.2), with the decap cells and fill (releases 1.3 and 1.3.1, whose extraction passes over the fill; release 1.3.1 on the kit's Liberty) and for the new layout of release 1.4:
+The slice's static drop is analysed with the sources at these crossings alone, with the sparsest grid allowed (VDD straps every 200 um from 200 um above the south edge, VSS from 100 um), on the sustained workload at the typical corner. The 3% drop of each rail is shared between the levels: the slice takes 1% (12 mV) from the crossings to its cells, and the chip has 2% (24 mV) from its supply down to the crossings, TopVia2 included. The grid inside the slice is sized for a bound of 200 mA, at which the busiest crossing carries 5.0 mA. On the filled layout of release 1.4.1 the vectorless bound is 175 mA at 133 MHz and 197 mA at 150 MHz at the typical corner, and at most 195 mA and 220 mA at the fast corner (``make current-bound``, run release-1.4.1). At 220 mA the busiest crossing carries 5.5 mA, within one TopVia2 cut, and the slice's drop stays within its share (specification, section Power), so the chip may plan its grid for 220 mA into each slice. The sign-off gives, on the sustained workload at the typical corner, for the layout without fill (release 1.2), with the decap cells and fill (releases 1.3 and 1.3.1, whose extraction passes over the fill; release 1.3.1 on the kit's Liberty) and for the new layouts of releases 1.4 and 1.4.1:
 
 .. list-table::
    :header-rows: 1
@@ -245,17 +245,17 @@ The slice's static drop is analysed with the sources at these crossings alone, w
    * - figure
      - 133 MHz
      - 150 MHz
-   * - power, release 1.2, 1.3, 1.3.1 and 1.4
-     - 8.24, 8.30, 8.36 and 8.12 mW
-     - 9.22, 9.28, 9.35 and 9.08 mW
-   * - worst static drop, VDD, release 1.2, 1.3, 1.3.1 and 1.4
-     - 1.36 mV (0.11%), 2.16 mV (0.18%), 2.19 mV (0.18%) and 2.86 mV (0.24%)
-     - 1.53 mV (0.13%), 2.43 mV (0.20%), 2.46 mV (0.21%) and 3.21 mV (0.27%)
-   * - worst static drop, VSS, release 1.2, 1.3, 1.3.1 and 1.4
-     - 1.31 mV (0.11%), 1.58 mV (0.13%), 1.60 mV (0.13%) and 1.25 mV (0.10%)
-     - 1.47 mV (0.12%), 1.78 mV (0.15%), 1.80 mV (0.15%) and 1.41 mV (0.12%)
+   * - power, release 1.2, 1.3, 1.3.1, 1.4 and 1.4.1
+     - 8.24, 8.30, 8.36, 8.12 and 8.15 mW
+     - 9.22, 9.28, 9.35, 9.08 and 9.12 mW
+   * - worst static drop, VDD, release 1.2, 1.3, 1.3.1, 1.4 and 1.4.1
+     - 1.36 mV (0.11%), 2.16 mV (0.18%), 2.19 mV (0.18%), 2.86 mV (0.24%) and 1.69 mV (0.14%)
+     - 1.53 mV (0.13%), 2.43 mV (0.20%), 2.46 mV (0.21%), 3.21 mV (0.27%) and 1.90 mV (0.16%)
+   * - worst static drop, VSS, release 1.2, 1.3, 1.3.1, 1.4 and 1.4.1
+     - 1.31 mV (0.11%), 1.58 mV (0.13%), 1.60 mV (0.13%), 1.25 mV (0.10%) and 1.21 mV (0.10%)
+     - 1.47 mV (0.12%), 1.78 mV (0.15%), 1.80 mV (0.15%), 1.41 mV (0.12%) and 1.36 mV (0.11%)
 
-The drop of releases 1.3 and 1.3.1 is higher than release 1.2's for the same power: the decap cells' supply pins make the sign-off's solver model the rails more finely, and with the decap cells swapped back to filler cells it gives release 1.2's 1.36 mV at 133 MHz (run record release-1.3, section Power and drop). Release 1.4's VDD drop is worst at a leaf buffer of the new clock tree (``clkbuf_leaf_19_core_clk``), and its rise over release 1.3.1 was not analysed. All lie within the slice's 1%. The fill adds about 2.5% to the workload's power (``make current-bound``), and the drop in proportion.
+The drop of releases 1.3 and 1.3.1 is higher than release 1.2's for the same power: the decap cells' supply pins make the sign-off's solver model the rails more finely, and with the decap cells swapped back to filler cells it gives release 1.2's 1.36 mV at 133 MHz (run record release-1.3, section Power and drop). Release 1.4's VDD drop is worst at a leaf buffer of its clock tree (``clkbuf_leaf_19_core_clk``), and release 1.4.1's at a repair buffer at the east edge (``load_slew32390``); neither move was analysed. All lie within the slice's 1%. The fill adds about 2.5% to the workload's power (``make current-bound``), and the drop in proportion.
 
 Release 1.0's layout drew 8.62 mW at 133 MHz, with 0.15% on VDD and 0.10% on VSS (run fixed-outline).
 
@@ -264,7 +264,7 @@ Metal fill and density
 
 The slice is delivered filled on every layer that it owns: Activ and GatPoly, Metal1 to Metal5 and TopMetal1 (specification, section Metal fill). The metal fill is in the final DEF and the GDS (datatype 22 of each layer), and the Activ comes from decap cells in place of most filler cells. The slice uses no TopMetal2, and its density there is 0%, so the chip must fill TopMetal2 over the slice to the kit's rules, together with its own straps there (section Power), which must keep 3.0 um from its TopMetal2 fill (TM2Fil.c). The chip's own fill must not enter the slice's outline on any layer from Activ to TopMetal1. The abstract obstructs Metal1 to TopMetal1 over the whole outline, apart from the pins, for that reason. The slice keeps its fill 0.5 um inside the outline on Metal1 to Metal5 and 3.2 um on TopMetal1, and 2.0 um from each signal pin on Metal1 to Metal5.
 
-The kit's density deck (``make density``, run release-1.4) gives on the slice's GDS alone:
+The kit's density deck (``make density``, run release-1.4.1) gives on the slice's GDS alone:
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +274,7 @@ The kit's density deck (``make density``, run release-1.4) gives on the slice's 
      - density
      - kit's limits
    * - Activ
-     - 38.7%
+     - 38.8%
      - 35 to 55%, 25 to 65% in each 800 um window
    * - GatPoly
      - 24.7%
@@ -283,16 +283,16 @@ The kit's density deck (``make density``, run release-1.4) gives on the slice's 
      - 40.6%
      - 35 to 60%, 25 to 75% in each 800 um window
    * - Metal2
-     - 36.3%
-     - 35 to 60%, 25 to 75% in each 800 um window
-   * - Metal3
      - 36.4%
      - 35 to 60%, 25 to 75% in each 800 um window
+   * - Metal3
+     - 36.5%
+     - 35 to 60%, 25 to 75% in each 800 um window
    * - Metal4
-     - 43.2%
+     - 43.6%
      - 35 to 60%, 25 to 75% in each 800 um window
    * - Metal5
-     - 45.8%
+     - 46.0%
      - 35 to 60%, 25 to 75% in each 800 um window
    * - TopMetal1
      - 41.6%

@@ -600,7 +600,7 @@ The slow-corner Liberty of the standard cells (library sg13g2_stdcell_slow_1p08V
 
 At 0.59 ns a drive-1 buffer (sg13g2_buf_1) carries at most 92 fF at the slow corner, and a drive-4 buffer 367 fF. Eight inputs of about 3 fF leave a drive-1 buffer about 68 fF of wire, or about 360 um of Metal2 at 0.19 fF/um, the flow's estimate for the slow corner. The limit therefore excludes a buffer like the drive-1 buffer of run routed-paths, which drove 170 fF with a transition of 1.07 ns on the worst path.
 
-The sign-off holds the transition at the registers' clock pins to 150 ps at the typical corner. At equal load, every buffer from sg13g2_buf_1 to sg13g2_buf_16 has an output transition 1.55 times longer at the slow corner than at the typical one, and 1.71 times longer with the 12% of extra wire capacitance that the sign-off extracts at the slow corner. 150 ps at the typical corner thus corresponds to about 0.26 ns at the slow one, and the clock limit is 0.25 ns. A transition that depends mostly on wire resistance grows less from the typical to the slow corner, so this limit does not guarantee the 150 ps, and the sign-off's own check at the typical corner is the one that binds. The tree of run signoff-frozen reached 64 ps at the typical corner. The clock limit lies in the first interval of the flip-flops' constraint tables (0.0186 to 0.516 ns) and far below the 0.5952 ns of the SRAMs' clock pin.
+The sign-off holds the transition at the registers' clock pins to 150 ps at the typical corner. At equal load, every buffer from sg13g2_buf_1 to sg13g2_buf_16 has an output transition 1.55 times longer at the slow corner than at the typical one, and 1.71 times longer with the 12% of extra wire capacitance that the sign-off extracts at the slow corner. 150 ps at the typical corner thus corresponds to about 0.26 ns at the slow one, and the clock limit is 0.25 ns. A transition that depends mostly on wire resistance grows less from the typical to the slow corner, so this limit does not guarantee the 150 ps, and the sign-off's own check at the typical corner is the one that binds. The tree of run signoff-frozen reached 64 ps at the typical corner. The sign-off's electrical check applies the SDC's clock limit to ideal clocks only, not to the propagated clocks that it times, so ``make check-limits`` holds every pin of the propagated clock network to it on the routed layout, and the clock-tree and ECO stages raise the drive of clock buffers whose nets exceed 0.20 ns on estimated wires and 0.22 ns on extracted wires (run record release-1.4.1). The clock limit lies in the first interval of the flip-flops' constraint tables (0.0186 to 0.516 ns) and far below the 0.5952 ns of the SRAMs' clock pin.
 
 The fanout limit of 8 bounds the input load of a net to about 25 fF, about a quarter of what a drive-1 buffer carries at 0.59 ns, so the wire and not the fanout sets the size of a driver.
 
@@ -738,7 +738,7 @@ The drop therefore sets neither the width nor the pitch, and both are taken as s
 
 In run fixed-outline the sustained workload drew 8.62 mW, and the drop was 1.78 mV (0.15%) on VDD and 1.18 mV (0.10%) on VSS, with at most 0.06 mV at the SRAMs' supply pins. The table's even current density misses where the worst VDD point lies, at a cluster of clock tree buffers near (1129, 1081) um, where one rail carries up to 69 uA from the stacks 200 um apart. Those buffers toggle at the clock rate in the workload already, so at the current bound the drop grows by about the 5.2 mV of the table, to about 0.6%, within the slice's 1%.
 
-The bound was estimated again on the filled layout of release 1.4 (``make current-bound``, run release-1.4), with the same activity, the parasitics of the fill counted as grounded metal, and each corner's own libraries. The current is the power over that corner's supply.
+The bound was estimated again on the filled layout of release 1.4.1 (``make current-bound``, run release-1.4.1), with the same activity, the parasitics of the fill counted as grounded metal, and each corner's own libraries. The current is the power over that corner's supply.
 
 .. list-table::
    :header-rows: 1
@@ -749,15 +749,15 @@ The bound was estimated again on the filled layout of release 1.4 (``make curren
      - slow (1.08 V)
      - fast (1.32 V)
    * - 133 MHz
-     - 209 mW, 174 mA
-     - 191 mW, 176 mA
-     - 257 mW, 195 mA
+     - 210 mW, 175 mA
+     - 191 mW, 177 mA
+     - 258 mW, 195 mA
    * - 150 MHz
-     - 235 mW, 196 mA
-     - 214 mW, 198 mA
-     - 289 mW, 219 mA
+     - 236 mW, 197 mA
+     - 215 mW, 199 mA
+     - 290 mW, 220 mA
 
-The fast corner draws the most, because the switching energy grows with the supply, and leakage is small at every corner. At 150 MHz and the fast corner the bound exceeds the 200 mA for which the straps are sized by 10%. At 219 mA the table's drop grows in proportion to 5.7 mV (0.47%), within the slice's 12 mV, and the busiest crossing carries 5.5 mA, within the 10 mA of one TopVia2 cut, so the width and pitch stand for both grades. The sustained workload draws 6 to 9 mA at every corner and grade (integration notes, section Power).
+The fast corner draws the most, because the switching energy grows with the supply, and leakage is small at every corner. At 150 MHz and the fast corner the bound exceeds the 200 mA for which the straps are sized by 10%. At 220 mA the table's drop grows in proportion to 5.7 mV (0.48%), within the slice's 12 mV, and the busiest crossing carries 5.5 mA, within the 10 mA of one TopVia2 cut, so the width and pitch stand for both grades. The sustained workload draws 6 to 9 mA at every corner and grade (integration notes, section Power).
 
 The first set lies west of ``u_param_sram0``, because the rows between the core's west edge and that SRAM's halo reach no other strap. The rows in the gap between the two parameter SRAMs reach no set either, so the power grid adds one short pair of straps over them (VDD at x = 868.0 um and VSS at 890.8 um). The pair runs down to the first full-width rows below the SRAMs' halos and is fed through their via stacks, so the chip need not connect it.
 

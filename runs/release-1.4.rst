@@ -59,7 +59,7 @@ The new netlist has 53,454 cells by synthesis's count against 54,512 before: bes
     eco: after hold  worst   0.051 ns, slow   0.183 ns, fast   0.051 ns, total 0.000 ns
     eco: after limits slew 6, capacitance 0, fanout 0 violations, 6, 0 and 0 of them on clock nets
 
-  The six pins left are the clock tree's, over the flow's own clock limit of 0.25 ns and within the sign-off's, as in release 1.3.1. ``signoff run --only slack,electrical`` then passed at both grades.
+  The six pins left are the clock tree's, over the 0.25 ns clock limit, as in release 1.3.1. ``signoff run --only slack,electrical`` then passed at both grades. That limit is every mode SDC's, not the flow's alone, and the sign-off's electrical check does not apply it to propagated clocks, so these six pins break the slice's limits in this release; release 1.4.1 mends them (run record release-1.4.1, section The fault).
 
 Release 1.3.1's layout was rebuilt from a fresh clone of commit 1679e7b for the comparison; its final DEF had release 1.3's MD5 (41e52601f78a5ca9c14fe67a7f1919b8).
 
