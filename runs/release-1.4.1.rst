@@ -5,14 +5,14 @@ Release 1.4.1 of ``l2t_slice`` is commit 249cb25: a new layout of release 1.4's 
 
 - The clock-tree stage raises the drive of a clock buffer whose slowest load transition exceeds 0.20 ns on estimated wires, and the ECO stage does so for a clock net over 0.22 ns on extracted wires; the ECO stage's design repair aims 10% under the slew limit (commit 249cb25).
 
-Commits after it add tests and a check and do not change the layout: the ECO stage judges clock nets of a filled layout against the limit and counts them in its summary, with ``make test-eco-clock`` (commit 4bf84cc), and ``make check-limits`` holds every pin of the propagated clock network to the clock-path limit (commit 8914f8a).
+Commits after it add tests and a check and do not change the layout: the ECO stage judges clock nets of a filled layout against the limit and counts them in its summary, with ``make test-eco-clock`` (commit 4bf84cc), and ``make check-limits`` holds every pin of the propagated clock network to the clock-path limit (commit b060571).
 
 .. image:: img/routed_release_1.4.1.png
    :width: 600
 
 The routed and filled layout: the flow's picture of the final DEF (``build/flow/10_finish.png``, written by ``scripts/layout_image.tcl``), scaled to 1200 pixels wide with ImageMagick. The floorplan is release 1.4's; placement and routing are new from the clock tree on. The picture does not draw the metal fill.
 
-Everything below was built and judged from a fresh clone of 249cb25 with ``build/`` linked to a new, empty folder under ``/var/cache``, on four threads for every layout step, unless a section names another checkout. The views, density, fill timing, limits check, ECO tests and stricter antenna deck ran in the working checkout at commits 249cb25 to 8914f8a, whose ``make gds`` gave the same final DEF (MD5 8d2acd55676f1b2f8bdab7a721ff368d); CI ran on a second fresh clone.
+Everything below was built and judged from a fresh clone of 249cb25 with ``build/`` linked to a new, empty folder under ``/var/cache``, on four threads for every layout step, unless a section names another checkout. The views, density, fill timing, limits check, ECO tests and stricter antenna deck ran in the working checkout at commits 249cb25 to b060571, whose ``make gds`` gave the same final DEF (MD5 8d2acd55676f1b2f8bdab7a721ff368d); CI ran on a second fresh clone.
 
 The fault
 ---------
@@ -28,7 +28,7 @@ The mend
 --------
 
 - Clock-tree stage: after the tree, and again after the SRAM and clock gate buffers, each clock buffer whose slowest load transition at either corner exceeds 0.20 ns on estimated wires is raised one drive size a round, from ``sg13g2_buf_1`` up to ``sg13g2_buf_16``, until none is over. The 0.05 ns kept from the limit covers what routing added to an estimated clock transition in the trials (up to 0.047 ns, ``clkbuf_4_3_0_core_clk``). The stage raised 11 sizes, ``clkbuf_5_3__f_core_clk`` from drive 4 to 8 among them. The root buffer ``clkbuf_0_core_clk`` (already ``sg13g2_buf_16``) stays at 0.237 ns on estimated wires and reads under 0.19 ns once routed on the upper layers.
-- ECO stage: on the routed layout a clock net over 0.22 ns on extracted wires starts the same sizing before design repair, and on a filled layout a clock net over 0.25 ns. Design repair aims 10% under the slew limit: in the second of the trials below the fill raised a repaired data net, ``u_cluster_engine._15754_`` (an ``sg13g2_xor2_1`` with 229 um of wire), from 0.59 to 0.63 ns. In the released layout the stage found 2 clock nets over 0.22 ns (none over 0.25 ns) and raised ``clkbuf_0__2548_`` and ``clkbuf_0__2550_`` from drive 2 to 4 (the working checkout's log at commit 8914f8a, whose lines name the step and both thresholds; the clone's log at 249cb25 gives the same counts)::
+- ECO stage: on the routed layout a clock net over 0.22 ns on extracted wires starts the same sizing before design repair, and on a filled layout a clock net over 0.25 ns. Design repair aims 10% under the slew limit: in the second of the trials below the fill raised a repaired data net, ``u_cluster_engine._15754_`` (an ``sg13g2_xor2_1`` with 229 um of wire), from 0.59 to 0.63 ns. In the released layout the stage found 2 clock nets over 0.22 ns (none over 0.25 ns) and raised ``clkbuf_0__2548_`` and ``clkbuf_0__2550_`` from drive 2 to 4 (the working checkout's log at commit b060571, whose lines name the step and both thresholds; the clone's log at 249cb25 gives the same counts)::
 
     eco: before limits slew 23, capacitance 0, fanout 0 violations, 0, 0 and 0 of them on clock nets
     eco: before 2 clock nets over 0.22 ns, 0 over 0.25 ns
@@ -110,7 +110,7 @@ Verdicts
    * - CI, fresh clone, empty HOME
      - 15 of 15 steps passed (commit 6b4d96b)
      -
-   * - ``make check-limits`` (working checkout, commit 8914f8a)
+   * - ``make check-limits`` (working checkout, commit b060571)
      - passed: 0 pins over a limit at every mode and corner; worst clock pin 0.2220 ns at the slow corner
      - the same
    * - views, built and checked port by port
@@ -175,7 +175,7 @@ The commands, from the fresh clone, with ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHO
     signoff run signoff/l2t_slice_150.toml --release --out build/release/l2t_slice_150
     make current-bound test-current-bound
 
-and in the working checkout, after ``make gds``, at commit 249cb25 for the views, fill timing, density and stricter antenna deck, and at 8914f8a for the ECO tests and the limits check (the same final DEF)::
+and in the working checkout, after ``make gds``, at commit 249cb25 for the views, fill timing, density and stricter antenna deck, and at b060571 for the ECO tests and the limits check (the same final DEF)::
 
     make views check-views check-view-timing test-check-views test-check-view-timing
     make fill-timing test-fill-timing
@@ -470,4 +470,4 @@ CI does not reach the routed layout, so it runs neither the limits check nor the
 Not run, and what stays open
 ----------------------------
 
-The limits check reads the flow's extraction at two corners, not the sign-off's extraction at three, and it joins the own checks of ``make signoff`` only from commit 8914f8a on, so the release clone at 249cb25 did not run it; it ran in the working checkout on the same final DEF. The sign-off's electrical check does not hold propagated clock pins to the SDC's clock-path limit (section The fault). ``make test-eco-buffer`` fails on this layout (section ECO tests), and the ECO stage's far-load step has no damaging test of its own. The open items of release 1.4 stand, with the figures of this layout; they are listed in the README with their reasons.
+The limits check reads the flow's extraction at two corners, not the sign-off's extraction at three, and it joins the own checks of ``make signoff`` only from commit b060571 on, so the release clone at 249cb25 did not run it; it ran in the working checkout on the same final DEF. The sign-off's electrical check does not hold propagated clock pins to the SDC's clock-path limit (section The fault). ``make test-eco-buffer`` fails on this layout (section ECO tests), and the ECO stage's far-load step has no damaging test of its own. The open items of release 1.4 stand, with the figures of this layout; they are listed in the README with their reasons.
