@@ -467,6 +467,8 @@ CI
 
 CI does not reach the routed layout, so it runs neither the limits check nor the ECO tests.
 
+After the release runs, ``.ci/run`` on a fresh clone of commit 0b1019f (this record, the documents and the rewritten rows), with an empty HOME, passed 15 of 15 steps in 7.1 min.
+
 Not run, and what stays open
 ----------------------------
 
