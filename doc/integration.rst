@@ -211,7 +211,7 @@ Clocks and resets
 
 - A reset release counts for a clock edge only if it reaches the pin at least 2.0 ns before that edge (interface document, section Resets). The first transfer after a reset is accepted at the second edge after the one that counts.
 - A core reset clears ``rec_valid`` asynchronously within 7.5 ns of ``core_rst_n`` falling (4.4 ns at the slow corner and 1.8 ns at the fast corner in the layout of release 1.4.1). The other record lines change only at ``core_clk`` edges, so a beat that the merger takes with ``rec_valid`` high is always whole. Where the fall of ``rec_valid`` meets the merger's capture edge, the merger's flip-flop may go metastable, as for any reset asserted asynchronously into a domain that stays running.
-- The core reset must be held for at least one ``core_clk`` period (interface document, section Resets). The ring refuses core commands with reply 0xA from at most four ``core_clk`` periods plus three ``ring_clk`` periods after ``core_rst_n`` falls (eight ``core_clk`` plus six ``ring_clk`` periods when it still answers an earlier core reset) until at most ten ``ring_clk`` periods after the reset ends, or ten ``ring_clk`` periods plus eight ``core_clk`` periods with a ``core_clk`` period longer than the grades'. A command taken after ``core_rst_n`` falls and before the refusal starts ends as failed (state 4) without effect. The master sends a refused or failed command again.
+- The core reset must be held for at least one ``core_clk`` period (interface document, section Resets). The ring refuses core commands with reply 0xA from at most four ``core_clk`` periods plus three ``ring_clk`` periods after ``core_rst_n`` falls or, when both resets are asserted together, after they end (eight ``core_clk`` plus six ``ring_clk`` periods when it still answers an earlier core reset) until at most ten ``ring_clk`` periods after the reset ends, or ten ``ring_clk`` periods plus eight ``core_clk`` periods with a ``core_clk`` period longer than the grades'. A command taken after ``core_rst_n`` falls and before the refusal starts ends as failed (state 4) without effect. The master sends a refused or failed command again.
 - The ring resets of all four slices must be asserted together, and the master must send no frame while they are asserted, because a slice whose ring is reset in mid-frame passes the cut head of the frame to the slice above.
 - A reset of one domain alone must not overlap the other reset, because any overlap of the two clears the configuration.
 - ``scan_en`` and ``test_mode`` are held low in functional use.

@@ -455,7 +455,7 @@ Concurrent requests
    * - a ring ``clear`` and a counter increment in the same cycle
      - the counter is cleared; the increment is lost
    * - a ring command around a core reset
-     - refused with reply 0xA from at most four ``core_clk`` periods plus three ``ring_clk`` periods after ``core_rst_n`` falls, or eight ``core_clk`` periods plus six ``ring_clk`` periods when the ring is still answering the notice of an earlier core reset. A command taken after ``core_rst_n`` falls and before the refusal starts (reply 0x8) never reaches the bridge's sequence and ends as failed (state 4) without effect. The refusal ends at most ten ``ring_clk`` periods after the reset ends at the grades' ``core_clk`` periods, and at most ten ``ring_clk`` periods plus eight ``core_clk`` periods at a longer ``core_clk`` period
+     - refused with reply 0xA from at most four ``core_clk`` periods plus three ``ring_clk`` periods after ``core_rst_n`` falls or, when both resets are asserted together, after they end, or eight ``core_clk`` periods plus six ``ring_clk`` periods when the ring is still answering the notice of an earlier core reset. A command taken after ``core_rst_n`` falls and before the refusal starts (reply 0x8) never reaches the bridge's sequence and ends as failed (state 4) without effect. The refusal ends at most ten ``ring_clk`` periods after the reset ends at the grades' ``core_clk`` periods, and at most ten ``ring_clk`` periods plus eight ``core_clk`` periods at a longer ``core_clk`` period
    * - a core reset while a command is pending
      - a write that took effect before the reset reached the bridge ends as done, any other command as failed (state 4) without effect; a done read always returns the data read
    * - a ring command during a ring reset

@@ -384,7 +384,7 @@ The first frame bit accepted after the reset is the one sampled at edge 2. A com
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
-When both resets are asserted together the configuration reset is asserted as well, and ``CONTROL`` and the config registers take their reset values. The bridge's acknowledge and reset notice start over, and the ring takes its first core command once it has answered the notice of this reset. ``stop`` is then set, so every start marker after the reset is refused until the master clears it. The SRAM contents are not cleared, and after power-up they hold no valid data. The configuration reset starts at any overlap of the two resets, however short, so a reset of one domain alone must not overlap the other at all. An overlap shorter than a ``core_clk`` period may clear the config registers only in part.
+When both resets are asserted together the configuration reset is asserted as well, and ``CONTROL`` and the config registers take their reset values. The bridge's acknowledge and reset notice start over. The ring refuses core commands with reply 0xA from at most four ``core_clk`` periods plus three ``ring_clk`` periods after the resets end until it has answered the notice of this reset. A command that it takes before the refusal starts ends as failed (state 4) without effect. ``stop`` is then set, so every start marker after the reset is refused until the master clears it. The SRAM contents are not cleared, and after power-up they hold no valid data. The configuration reset starts at any overlap of the two resets, however short, so a reset of one domain alone must not overlap the other at all. An overlap shorter than a ``core_clk`` period may clear the config registers only in part.
 
 Stop
 ~~~~
